@@ -39,6 +39,8 @@ module venc_regs (
 
   localparam int QUANT_SETS = 20;
   localparam int SETTINGS_WIDTH = 2 + 32 + QUANT_SETS * 65;
+  localparam int GROUP_WIDTH = 65;
+  localparam int GROUPS = (SETTINGS_WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
 
   // word addresses
   localparam logic [9:0] WORD_ID = 10'h000;
@@ -309,29 +311,40 @@ module venc_regs (
     end
   end
 
-  // saved copies, no reset of their own
+  // Saved copies, no reset of their own. Each group of one quantizer set has
+  // its own clock gate, so that the gate sits among its flops at the end of
+  // the clock tree and its enable gets nearly a full cycle.
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic                      slot_clk;
-    logic [SETTINGS_WIDTH-1:0] copy;
+    logic slot_enable;
 
     assign slot_load[slot] = plane_start && commit_pending && free_slot == 1'(slot);
+    assign slot_enable = rst || slot_load[slot];
 
-    venc_clock_gate u_gate (
-      .clk      (clk),
-      .enable   (rst || slot_load[slot]),
-      .scan_en  (scan_en),
-      .gated_clk(slot_clk)
-    );
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int LOW = group * GROUP_WIDTH;
+      localparam int WIDTH = SETTINGS_WIDTH - LOW < GROUP_WIDTH ? SETTINGS_WIDTH - LOW : GROUP_WIDTH;
 
-    always_ff @(posedge slot_clk) begin
-      copy <= shadow_settings;
+      logic             group_clk;
+      logic [WIDTH-1:0] copy;
+
+      venc_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (slot_enable),
+        .scan_en  (scan_en),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        copy <= shadow_settings[LOW +: WIDTH];
+      end
+
+      assign saved[slot][LOW +: WIDTH] = copy;
     end
-
-    assign saved[slot] = copy;
   end
 
-  // settings of up_pair, two cycles behind it
-  logic settings_clk;
+  // settings of up_pair, two cycles behind it, gated in the same groups
+  logic                      settings_enable;
+  logic [SETTINGS_WIDTH-1:0] settings;
 
   assign select_slot = pair_slot[up_pair_q];
 
@@ -341,16 +354,27 @@ module venc_regs (
     slot_loaded <= |slot_load;
   end
 
-  venc_clock_gate u_settings_gate (
-    .clk      (clk),
-    .enable   (rst || slot_loaded || select_slot != shown_slot),
-    .scan_en  (scan_en),
-    .gated_clk(settings_clk)
-  );
+  assign settings_enable = rst || slot_loaded || select_slot != shown_slot;
 
-  always_ff @(posedge settings_clk) begin
-    {set_kernel, set_tag, set_quant} <= saved[select_slot];
+  for (genvar group = 0; group < GROUPS; group++) begin : g_settings
+    localparam int LOW = group * GROUP_WIDTH;
+    localparam int WIDTH = SETTINGS_WIDTH - LOW < GROUP_WIDTH ? SETTINGS_WIDTH - LOW : GROUP_WIDTH;
+
+    logic group_clk;
+
+    venc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (settings_enable),
+      .scan_en  (scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      settings[LOW +: WIDTH] <= saved[select_slot][LOW +: WIDTH];
+    end
   end
+
+  assign {set_kernel, set_tag, set_quant} = settings;
 
   // read data
   always_comb begin
