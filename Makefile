@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/venc.toml
 
-.PHONY: all cases model-test signoff-ci early check ci clean
+.PHONY: all cases model-test signoff-ci signoff early check ci clean
 
 all: place
 
@@ -22,6 +22,27 @@ include scripts/checks.mk
 # Sign-off on sources (lock, design, bench, mutants)
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+# Sign-off: build every stage to GDS, then run the command and the project's own checks
+# Every step runs even after a failure, so one run shows every miss, and the target fails at the end.
+SIGNOFF_OUT ?= build/signoff/venc
+SIGNOFF_LOGS := build/signoff-logs
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) flow-gds
+	@failed=""; \
+	run() { name=$$1; shift; echo "=== $$name"; \
+	        if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "PASS $$name"; \
+	        else echo "FAIL $$name (see $(SIGNOFF_LOGS)/$$name.log)"; failed="$$failed $$name"; fi; \
+	        tail -n 3 $(SIGNOFF_LOGS)/$$name.log; }; \
+	run signoff signoff run $(CONFIG) --out $(SIGNOFF_OUT); \
+	run scan-shift $(MAKE) scan-shift; \
+	run four-state $(MAKE) four-state; \
+	run gds-layers $(MAKE) gds-layers; \
+	run final-floorplan $(MAKE) check-final; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET: misses:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET: every step passed"
 
 clean:
 	rm -rf build/*

@@ -39,7 +39,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Port drive and load (fF)
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views for integration leave the driving cell out, because the cells of the top drive
+# the pins there and would otherwise be counted twice.
+if {![info exists ::venc_timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Scan enable is low in functional operation, which opens no clock gate and selects no scan input.

@@ -63,6 +63,7 @@ export GPL_TIMING_DRIVEN = 1
 # does not inflate cells for routability.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(VENC_FLOW_DIR)/global_place.tcl
+export PRE_RESIZE_TCL = $(VENC_FLOW_DIR)/resize_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(VENC_FLOW_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
 

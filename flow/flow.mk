@@ -4,8 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_PLATFORM := $(CURDIR)/build/platform/asap7_m7
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7_m7/venc/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7_m7/venc/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7_m7/venc/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7_m7/venc/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS with "=", so the list goes on the command line. DFFHQx4 is barred
 # because it has no scan equivalent, and SDF* is allowed so that repair can size the scan flops.
@@ -13,9 +14,9 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place cts grt route final gds flow-counts flow-picture flow-route-picture flow-ci check-floorplan check-floorplan-fault
+.PHONY: platform synth floorplan place cts grt route final gds flow-gds check-final handoff flow-counts flow-picture flow-route-picture flow-ci check-floorplan check-floorplan-fault
 
 # Build the seven-metal platform
 platform: $(FLOW_PLATFORM)/config.mk
@@ -44,6 +45,31 @@ final: platform
 
 gds: platform
 	$(ORFS) do-gds
+
+# Build every stage in order, from synthesis to GDS
+flow-gds:
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) gds
+
+# Hand-off views for integration: GDS, abstract, netlist, parasitics, timing views, constraints and
+# the technology script
+FLOW_HANDOFF := $(FLOW_WORK)/handoff/$(FLOW_VARIANT)
+HANDOFF_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) VENC_RESULTS=$(FLOW_RESULTS) VENC_HANDOFF=$(FLOW_HANDOFF) \
+	VENC_SDC=$(CURDIR)/constraints/venc_func.sdc
+
+handoff:
+	mkdir -p $(FLOW_HANDOFF)
+	$(HANDOFF_ENV) VENC_STEP=views openroad -exit -no_init scripts/handoff.tcl
+	for corner in SS TT FF; do \
+		$(HANDOFF_ENV) VENC_STEP=timing VENC_CORNER=$$corner openroad -exit -no_init scripts/handoff.tcl || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/venc.gds
+	cp constraints/venc_func.sdc constraints/venc_shift.sdc scripts/make_platform.tcl $(FLOW_HANDOFF)/
+	ls -l $(FLOW_HANDOFF)
 
 # Count cells at both lane counts
 flow-counts: platform
@@ -85,6 +111,11 @@ flow-ci: platform
 # Floorplan and scan targets on the legal placement of the CI variant, and the check seen failing
 check-floorplan:
 	ODB_FILE=$(FLOW_CI_RESULTS)/3_place.odb PLATFORM_DIR=$(FLOW_PLATFORM) SCAN_STITCHED=1 \
+		openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The same targets on the final database, with the routed layers
+check-final:
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_PLATFORM) SCAN_STITCHED=1 \
 		openroad -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan-fault:

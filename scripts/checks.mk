@@ -1,7 +1,7 @@
 # Project checks beyond sign-off
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7_m7/venc/base
+CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7_m7/venc/$(or $(FLOW_VARIANT),base)
 CHECKS_DB ?= $(CHECKS_RESULTS)/6_final.odb
 CHECKS_GDS ?= $(CHECKS_RESULTS)/6_final.gds
 CHECKS_SELFTEST_DB ?= $(CHECKS_RESULTS)/3_place.odb

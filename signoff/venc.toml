@@ -2,10 +2,19 @@
 include = "signoff/venc.limits.toml"
 design = "design.json"
 
+[vars]
+flow_variant = "base"
+
 [files]
-synth = "build/flow/results/asap7_m7/venc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7_m7/venc/base/6_final.odb"
-gds = "build/flow/results/asap7_m7/venc/base/6_final.gds"
+synth = "build/flow/results/asap7_m7/venc/$flow_variant/1_2_yosys.v"
+odb = "build/flow/results/asap7_m7/venc/$flow_variant/6_final.odb"
+gds = "build/flow/results/asap7_m7/venc/$flow_variant/6_final.gds"
+
+# The seven-metal platform that scripts/make_platform.tcl writes
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
 
 [[mode]]
 name = "func"
