@@ -393,10 +393,16 @@ coder, packer, registers     the right arm, next to their south-edge pins
 ============================ ==================================================
 
 Every SRAM stands in R0 or MY, never rotated, with a 1.5 um keep-out and its
-pin edge facing the logic that uses it. Pixel pins, ``core_clk`` and
-``core_rst_n`` are on the west edge; bitstream, AHB, ``irq``, ``fabric_clk``,
-``fabric_rst_n`` and the test pins are on the south edge of the right arm.
-The notch edges carry no pins. Signals route on M2 to M7.
+pin edge facing the logic that uses it. Pixel pins, ``core_clk``,
+``core_rst_n``, ``scan_in``, ``scan_en`` and ``test_mode`` are on the west
+edge. Bitstream, AHB, ``irq``, ``fabric_clk``, ``fabric_rst_n`` and
+``scan_out`` are on the south edge of the right arm. The notch edges carry
+no pins. Signals route on M2 to M7.
+
+Both ``core_rst_n`` synchronizers, core and fabric, are placed next to
+the pin. The pin's arrival is the mean clock latency plus 40% of the period,
+and its bound is one period from the clock edge, so less than 100 ps is left
+for the wire inside the block.
 
 The supply pins are the block's own M7 straps, a VDD/VSS pair every 12 um,
 each strap two 0.544 um wires, so that a pair takes 2.46 um, a fifth of

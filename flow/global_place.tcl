@@ -1,27 +1,50 @@
 # Scan stitching and timing after global placement
 
-# Move the core reset synchronizers next to the core_rst_n pin
+# Move the core reset synchronizers and every other load of core_rst_n next to the pin
 # The pin's bound is one core period from its arrival, which is the mean clock latency plus the
-# 40% port budget, so less than 100 ps is left for the wire to both first stages.
+# 40% port budget, so less than 100 ps is left for the wire. The bound also ends at the test mode
+# bypass gate, where case analysis stops the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reset_pin [[lindex [[$block findBTerm core_rst_n] getBPins] 0] getBBox]
+set reset_port [$block findBTerm core_rst_n]
+set reset_pin [[lindex [$reset_port getBPins] 0] getBBox]
+set reset_loads {}
+set reset_nets [list [$reset_port getNet]]
+while {[llength $reset_nets]} {
+    set reset_nets [lassign $reset_nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        lappend reset_loads $inst
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend reset_nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match {u_core_reset*sync.u_sync.*} [$inst getName]]} {
+        lappend reset_loads $inst
+    }
+}
 set row_height [expr {round(0.27 * $dbu)}]
 set reset_x [expr {[$reset_pin xMax] + round(3.0 * $dbu)}]
-set reset_y [expr {([$reset_pin yMin] / $row_height - 2) * $row_height}]
+set reset_y [expr {([$reset_pin yMin] / $row_height - 3) * $row_height}]
 set moved 0
-foreach inst [$block getInsts] {
-    if {![string match {u_core_reset*sync.u_sync.*} [$inst getName]]} {
-        continue
-    }
+foreach inst [lsort -unique $reset_loads] {
     $inst setLocation $reset_x [expr {$reset_y + $moved * $row_height}]
     $inst setPlacementStatus PLACED
     incr moved
 }
-if {$moved != 4} {
-    utl::error FLW 911 "expected 4 core reset synchronizer flops, found $moved"
+if {$moved < 4} {
+    utl::error FLW 911 "expected the core reset synchronizers on core_rst_n, found $moved cells"
 }
-puts "venc reset: $moved synchronizer flops moved next to core_rst_n"
+puts "venc reset: $moved cells of core_rst_n moved next to the pin"
 
 source $::env(VENC_FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement
