@@ -86,6 +86,9 @@ export PRE_DETAIL_ROUTE_TCL = $(VENC_FLOW_DIR)/route_pre.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(VENC_FLOW_DIR)/final_pre.tcl
+
 # Fill
 # Decap and fillers go in before detailed routing, so the fill step after it has nothing to place.
 export FILL_CELLS =

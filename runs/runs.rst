@@ -26,10 +26,14 @@ clock tree 3              Clock tree runs                    clock tree       -3
 clock tree 4              Clock tree runs                    clock tree       -248.2 / -7.39  -94.2     --       --  --
 clock tree 5              Clock tree runs                    clock tree       -94.6 / -0.59   +10.0     --       --  14,308
 global route 1            Global route of the clock tree run global route     -122.9 / -0.45  +10.0     0        --  --
+placement 6               First pass to GDS                  placement        met             --        --       --  13,706
+clock tree 6              First pass to GDS                  clock tree       -29.3 / -0.64   +10.0     --       --  --
+first pass 6              First pass to GDS                  GDS, sign-off    -25.6 / --      -109.7    0        0   14,638
 ========================= ================================== ================ =============== ========= ======== === ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
 slack is from before repair. Placement 4's global route used 16% of the
 routing resources without overflow, as its record says. Global route 1 is
-the run's own figure after repair at global route. No run has reached
-detailed routing, so there is no DRC count yet.
+the run's own figure after repair at global route. First pass 6 gives
+sign-off's own figures: setup at func SS, hold at shift SS, DRC beyond the
+stock markers.

@@ -10,20 +10,20 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 `venc`, is closed flat in ASAP7 on a seven-metal stack (M1 to M7) at
 1.06 GHz, with nine SRAMs and an L-shaped outline.
 
-![Placed venc](runs/venc_placed.png)
+![Routed venc](runs/venc_routed.png)
 
-The placed design at four lanes (run 5 of the first placements): tile
-buffers, echelon and recon SRAMs in the left arm, the coefficient queues at
-the west end of the right arm, the notch at the upper right left empty.
+The routed design at four lanes (first pass to GDS, run 6, commit
+52839b2): tile buffers, echelon and recon SRAMs in the left arm, the
+coefficient queues at the west end of the right arm, the notch empty.
 
 ## Status
 
-The RTL, testbench, reference model, constraints and the flow through
-placement are at full size. The clock tree and global route have been run
-(no overflow, 17.5% of the routing resources), but setup misses by 123 ps
-there, detailed routing and the GDS have not been run, and no whole sign-off
-run has been made, so the design is **not signed off**. Open items, each with
-its figure, are in `signoff/pending`.
+The design has been taken once through every stage to GDS and through the
+whole sign-off (runs/first_pass.rst, commit 52839b2 with the final report
+fix after it). Routing, DRC, LVS, IR drop, gate simulation and equivalence
+pass; setup (-25.6 ps), hold in shift mode (-109.7 ps), clock and data slew,
+structure, one crossing and the RTL match do not, so the design is **not
+signed off** and the RTL is not frozen. Each miss is in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -37,12 +37,12 @@ its figure, are in `signoff/pending`.
 | starting utilization of the L | 52% | 51.8% | first placements run 5 |
 | reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two (RTL assertion, every run) | `make bench`, `make bench-lanes2` |
 | layers | M1 to M7, signals M2 to M7 | platform without M8, M9, V7, V8; routing M2 to M7 | `make platform` |
-| static IR drop | 3% per rail | 2.8% worst at a uniform 0.2 toggle rate (estimate, not the workload) | first placements, run 4 |
+| static IR drop | 3% per rail | 1.30% (9.1 mV) at the workload's 96.7 mW | first pass 6 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, commit 588f1da |
 | coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | `signoff run --only coverage`, commit 4d53255 |
 | scan chains | eight, balanced within 5% | eight of 1,881 or 1,882 flops, every bit shifted through | `make scan-shift` on the placed design, commit b5bd219 |
 | no unknown control output after reset | none | none in 794 core cycles | `make four-state`, commit b5bd219 |
-| no shape above M7 in the GDS | none | not built yet | |
+| no shape above M7 in the GDS | none | none | `make gds-layers`, first pass 6 |
 
 Cell count: the design is 1.8 times the planned size. The predictor alone is
 about 27,000 cells, because one quad a cycle needs eight 4-tap filter
