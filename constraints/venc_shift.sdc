@@ -57,3 +57,11 @@ set_input_delay {*}$fabric -max $port_delay $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max $port_delay $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
+
+# Reset pins
+# The tester holds both resets high through the shift, so they are asynchronous inputs here, bounded
+# to one shift period without a hold requirement. Timed from the fabric clock's budget, the fabric
+# reset would otherwise ask for about 110 ps of delay buffers at the core end's reset synchronizer,
+# on a pin that never changes in this mode.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -84,4 +84,6 @@ Test
 Scan shift runs at 100 MHz on both clocks, with ``scan_en`` and
 ``test_mode`` high, through eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. A chain that passes from one clock to the other has a
-lockup latch there. The tester must clock both domains together in shift.
+lockup latch there. The tester must clock both domains together in shift,
+and hold ``core_rst_n`` and ``fabric_rst_n`` high for the whole shift. The
+shift constraints therefore set no hold requirement on the two reset pins.

@@ -32,7 +32,10 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Registers keep their RTL names and encoding (no state machine recoding, no merged copies), so that
+# sign-off can pair every flop of the netlist with a register bit of the RTL.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(VENC_FLOW_DIR)/synth_keep.tcl
 # The flow's "area" ABC script maps with delay targets and then sizes gates. At global placement it
 # gave -77 ps and -3.8 ns against -138 ps and -21.7 ns with the speed script, for 1.7% more area.
 export ABC_AREA = 1

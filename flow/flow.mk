@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place cts grt route final gds flow-gds check-final handoff flow-counts flow-picture flow-route-picture flow-ci check-floorplan check-floorplan-fault
+.PHONY: platform synth floorplan place cts grt route final gds flow-gds eco check-final handoff flow-counts flow-picture flow-route-picture flow-ci check-floorplan check-floorplan-fault
 
 # Build the seven-metal platform
 platform: $(FLOW_PLATFORM)/config.mk
@@ -54,6 +54,20 @@ flow-gds:
 	$(MAKE) route
 	$(MAKE) final
 	$(MAKE) gds
+
+# Repair the last timing and slew misses on the routed database, in a variant of its own, then
+# write its final database and GDS
+ECO_RESULTS := $(FLOW_WORK)/results/asap7_m7/venc/eco
+ECO_LOGS := $(FLOW_WORK)/logs/asap7_m7/venc/eco
+
+eco: platform
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7_m7/venc/eco
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_LOGS)/5_4_eco.log
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		VENC_ECO_START=$(FLOW_RESULTS)
+	test -f $(ECO_RESULTS)/5_route.odb
+	$(MAKE) final gds FLOW_VARIANT=eco
 
 # Hand-off views for integration: GDS, abstract, netlist, parasitics, timing views, constraints and
 # the technology script

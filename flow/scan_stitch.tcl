@@ -77,6 +77,22 @@ puts "venc scan: $total scan flops, $first_stages synchronizer first stages"
 set flops [lsort -integer -index 3 $flops]
 set flops [lsort -integer -index 2 $flops]
 
+# Move a flop that is not a synchronizer's first stage to the end of a run of one clock
+# A first stage may feed only its second stage, so it must never drive a lockup latch or scan_out.
+proc end_on_later_stage {members} {
+    set end [expr {[llength $members] - 1}]
+    if {$end < 0 || ![lindex $members $end 4]} {
+        return $members
+    }
+    for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
+        if {![lindex $members $k 4]} {
+            set moved [lindex $members $k]
+            return [concat [lreplace $members $k $k] [list $moved]]
+        }
+    }
+    utl::error FLW 906 "every flop of a run is a synchronizer's first stage"
+}
+
 # Cut into chains of equal length, each with its clocks kept together
 # Fabric flops go first, so that every chain ends on a core flop and scan_out stays in the core
 # clock's timing like the other scan ports.
@@ -93,20 +109,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend fabric $member
         }
     }
-    set members [concat $fabric $core]
-
-    # Never end on a synchronizer's first stage
-    set end [expr {[llength $members] - 1}]
-    if {[lindex $members $end 4]} {
-        for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
-            if {![lindex $members $k 4] && [lindex $members $k 1] eq [lindex $members $end 1]} {
-                set moved [lindex $members $k]
-                set members [lreplace $members $k $k]
-                lappend members $moved
-                break
-            }
-        }
-    }
+    set members [concat [end_on_later_stage $fabric] [end_on_later_stage $core]]
     lappend chains $members
 }
 

@@ -3,7 +3,7 @@ include = "signoff/venc.limits.toml"
 design = "design.json"
 
 [vars]
-flow_variant = "base"
+flow_variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7_m7/venc/$flow_variant/1_2_yosys.v"
@@ -59,6 +59,12 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan, and the tester holds the core reset steady through the shift"
 
 [[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan, and the tester holds the fabric reset steady through the shift"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.req_toggle"]
 reason = "request toggle of the register bridge, two flops in the core clock"
@@ -88,3 +94,17 @@ reason = "STATUS.IDLE, STATUS.COMMIT_PENDING and the interrupt level, each a cor
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "AHB-Lite burst and protection carry no meaning for this slave, and htrans[1] alone tells an access from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_tdata[15]", "pix_tdata[14]", "pix_tdata[13]", "pix_tdata[12]",
+         "pix_tdata[31]", "pix_tdata[30]", "pix_tdata[29]", "pix_tdata[28]",
+         "pix_tdata[47]", "pix_tdata[46]", "pix_tdata[45]", "pix_tdata[44]",
+         "pix_tdata[63]", "pix_tdata[62]", "pix_tdata[61]", "pix_tdata[60]"]
+reason = "each beat carries four 12-bit samples in 16-bit containers, and the top four bits of a container are not read"
+
+# Cells that the scan stitch adds
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the fabric clock to the core clock"
