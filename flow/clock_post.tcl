@@ -51,6 +51,15 @@ foreach entry $::venc_sram_clocks {
     $iterm connect $best
     puts [format "venc clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+
+    # Drive the pin from a buffer of its own at the macro edge
+    # An SRAM clock pin loads 25 fF, as much as a dozen flops, and two of them on one leaf took its
+    # flops to 77 ps of slew against the 60 ps limit.
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$best getName]] -load_pins [get_pins $pin_name] \
+        -location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMin]) / $dbu}]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock_net
 }
 
 # Regroup the scan chains by clock leaf
@@ -60,6 +69,7 @@ source $::env(VENC_FLOW_DIR)/scan_order.tcl
 set ::clock_tree_built 1
 read_sdc $::env(VENC_SDC)
 estimate_parasitics -placement
+source $::env(VENC_FLOW_DIR)/clock_slew.tcl
 puts "venc clock tree, before repair:"
 report_wns -max -digits 1
 report_tns -max -digits 1
