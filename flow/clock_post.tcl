@@ -48,16 +48,30 @@ foreach entry $::venc_sram_clocks {
     if {$best eq {}} {
         utl::error FLW 907 "no register tree leaf of $root for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "venc clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 
-    # Drive the pin from a buffer of its own at the macro edge
-    # An SRAM clock pin loads 25 fF, as much as a dozen flops, and two of them on one leaf took its
-    # flops to 77 ps of slew against the 60 ps limit.
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$best getName]] -load_pins [get_pins $pin_name] \
+    # Take the net that drives the leaf buffer, since the pin gets a buffer of its own below
+    foreach leaf_iterm [$best getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set best [[[$leaf_iterm getInst] findITerm A] getNet]
+        }
+    }
+    $iterm connect $best
+    puts [format "venc clock: %s/%s on %s, above a leaf %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Drive each SRAM clock pin from a buffer of its own at the macro edge
+# An SRAM clock pin loads 25 fF, as much as a dozen flops, and two of them on one leaf took its flops
+# to 77 ps of slew against the 60 ps limit. The buffer hangs on the net above the leaf, so that the
+# SRAM keeps the latency of the flops around it. Hung below the leaf, it gave the SRAM 30 ps more,
+# and hold repair at the macro inputs then stopped at -37.7 ps.
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::venc_sram_clocks {
+    set iterm [lindex $entry 0]
+    set pin [$iterm getBBox]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
         -location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMin]) / $dbu}]] \
         -buffer_name sram_clock_buffer -net_name sram_clock_net
 }

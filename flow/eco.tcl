@@ -6,6 +6,16 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(VENC_ECO_START)/5_route.odb
 set block [ord::get_db_block]
 
+# Take out decap and fill, so that new and resized cells find room
+set spacers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr spacers
+    }
+}
+remove_fillers
+puts "venc eco: $spacers decap and fill cells taken out"
+
 # Time against the built tree with the extracted wires
 set ::clock_tree_built 1
 read_sdc $::env(VENC_SDC)
@@ -46,16 +56,6 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# Take out decap and fill, and keep their places to put them back
-set spacers {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        lappend spacers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-}
-remove_fillers
-puts "venc eco: [llength $spacers] decap and fill cells taken out"
 
 # Lock every placed cell, so that legalization moves only what the repair adds or resizes
 foreach inst [$block getInsts] {
@@ -123,41 +123,10 @@ dict for {name net} $dirty {
 puts "venc eco: [dict size $dirty] nets to route again"
 global_route -end_incremental
 
-# Put back the decap and fill that clear the new cells
-# Decap placed where a routed wire already runs would break spacing, so a gap that a new cell opened
-# or left takes fill cells only.
-set taken [dict create]
-foreach inst $changed_cells {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach spacer $spacers {
-    lassign $spacer name master x y orient
-    set master [[ord::get_db] findMaster $master]
-    set x_max [expr {$x + [$master getWidth]}]
-    set clear 1
-    if {[dict exists $taken $y]} {
-        foreach span [dict get $taken $y] {
-            lassign $span low high
-            if {$x < $high && $x_max > $low} {
-                set clear 0
-                break
-            }
-        }
-    }
-    if {$clear} {
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr restored
-    }
-}
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement
-global_connect
-puts "venc eco: $restored decap and fill cells put back, the rest of each gap filled"
+# Fill again with the list of the first fill
+# The placer fills a gap that no cell changed with the same cells as before, so decap lands next to
+# routed wires only around the changed cells, whose nets are routed again.
+source $::env(VENC_FLOW_DIR)/route_pre.tcl
 
 # Route the changed nets
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
