@@ -61,32 +61,34 @@ module venc_coef_queue (
   // first block takes the entry of the plane before the previous one, whose
   // blocks have left the descriptors, because the plane between them has more
   // than four blocks.
-  logic [2:0]  desc_level [4];
-  logic        desc_first [4];
-  logic        desc_last [4];
-  logic        desc_entry [4];
-  logic [1:0]  plane_type [2];
-  logic [1:0]  plane_kernel [2];
-  logic [31:0] plane_tag [2];
-  logic        plane_entry;
-  logic        entry_next;
-  logic [63:0] desc_sigmap [4];
-  logic [6:0]  desc_count [4];
-  logic [3:0]  desc_complete;
-  logic [3:0]  desc_sent;
-  logic [3:0]  desc_fetched;
+  // The arrays are packed so that synthesis keeps them as plain registers. As
+  // memories, their read ports took unnamed copies of the pointer flops.
+  logic [3:0][2:0]  desc_level;
+  logic [3:0]       desc_first;
+  logic [3:0]       desc_last;
+  logic [3:0]       desc_entry;
+  logic [1:0][1:0]  plane_type;
+  logic [1:0][1:0]  plane_kernel;
+  logic [1:0][31:0] plane_tag;
+  logic             plane_entry;
+  logic             entry_next;
+  logic [3:0][63:0] desc_sigmap;
+  logic [3:0][6:0]  desc_count;
+  logic [3:0]       desc_complete;
+  logic [3:0]       desc_sent;
+  logic [3:0]       desc_fetched;
 
-  logic [1:0]  alloc_ptr;
-  logic [1:0]  fill_ptr;
-  logic [1:0]  blk_ptr;
-  logic [1:0]  read_ptr;
-  logic [1:0]  free_ptr;
-  logic [2:0]  used;
-  logic [7:0]  reserved [2];
-  logic [6:0]  write_addr [2];
-  logic [6:0]  read_addr [2];
-  logic [6:0]  read_left;
-  logic        read_loaded;
+  logic [1:0]       alloc_ptr;
+  logic [1:0]       fill_ptr;
+  logic [1:0]       blk_ptr;
+  logic [1:0]       read_ptr;
+  logic [1:0]       free_ptr;
+  logic [2:0]       used;
+  logic [1:0][7:0]  reserved;
+  logic [1:0][6:0]  write_addr;
+  logic [1:0][6:0]  read_addr;
+  logic [6:0]       read_left;
+  logic             read_loaded;
 
   logic        significant;
   logic        fill_parity;

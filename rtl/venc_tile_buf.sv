@@ -51,11 +51,13 @@ module venc_tile_buf (
     UP
   } pair_state_t;
 
-  pair_state_t pair_state [2];
-  logic [1:0]  pair_type [2];
-  logic        load_ptr;
-  logic        down_ptr;
-  logic        up_ptr;
+  // Packed, so that synthesis does not build a memory whose read ports take
+  // unnamed copies of the pointer flops.
+  pair_state_t [1:0] pair_state;
+  logic [1:0][1:0]   pair_type;
+  logic              load_ptr;
+  logic              down_ptr;
+  logic              up_ptr;
 
   // pair states
   always_ff @(posedge clk) begin
