@@ -394,14 +394,16 @@ module venc_upsample (
   end
 
   // write command, three cycles behind the request
-  logic [5:0]  command_rows [3];
-  logic [5:0]  command_cols [3];
-  logic [3:0]  command_edges [3];
-  logic [2:0]  command_valid;
-  logic [1:0]  command_sram;
-  logic [47:0] fetch_data;
-  logic [5:0]  request_rows;
-  logic [5:0]  request_cols;
+  // The stages are packed so that synthesis keeps each under its own index
+  // rather than folding them into one memory word.
+  logic [2:0][5:0] command_rows;
+  logic [2:0][5:0] command_cols;
+  logic [2:0][3:0] command_edges;
+  logic [2:0]      command_valid;
+  logic [1:0]      command_sram;
+  logic [47:0]     fetch_data;
+  logic [5:0]      request_rows;
+  logic [5:0]      request_cols;
 
   always_comb begin
     request_rows = 6'd1 << fetch_row;
