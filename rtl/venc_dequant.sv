@@ -100,24 +100,30 @@ module venc_dequant #(
   end
 
   // first stage: |q| * S + F, low 15 bits of each partial product
-  logic [2*PRODUCT_W-1:0] product_cs [LANES];
-  logic                   lane_zero [LANES];
-  logic                   lane_over [LANES];
-  logic                   lane_neg [LANES];
-  logic                   lane_second;
+  // The reduction leaves sum bits 19:18 and carry bits 19 and 1:0 at zero,
+  // so they are not stored.
+  logic [LANES-1:0][PRODUCT_W-3:0] product_sum;
+  logic [LANES-1:0][PRODUCT_W-2:2] product_carry;
+  logic                            lane_zero [LANES];
+  logic                            lane_over [LANES];
+  logic                            lane_neg [LANES];
+  logic                            lane_second;
 
   always_ff @(posedge clk) begin
     lane_second <= second;
     for (int l = 0; l < LANES; l++) begin
-      product_t rows [16];
-      logic     over;
+      product_t               rows [16];
+      logic                   over;
+      logic [2*PRODUCT_W-1:0] reduced;
       over = 1'b0;
       for (int b = 0; b < 15; b++) begin
         rows[b] = lane_mag[l][b] ? product_t'(15'(lane_step[l] << b)) : '0;
         over = over | (lane_mag[l][b] & ((lane_step[l] >> (15 - b)) != 16'd0));
       end
       rows[15] = product_t'(lane_offset[l]);
-      product_cs[l] <= compress(rows, 16);
+      reduced = compress(rows, 16);
+      product_sum[l] <= reduced[PRODUCT_W-3:0];
+      product_carry[l] <= reduced[2*PRODUCT_W-2:PRODUCT_W+2];
       lane_zero[l] <= (lane_mag[l] == 15'd0);
       lane_over[l] <= over;
       lane_neg[l] <= lane_neg_in[l];
@@ -129,7 +135,7 @@ module venc_dequant #(
     for (int l = 0; l < LANES; l++) begin
       product_t    product;
       logic [14:0] magnitude;
-      product = product_cs[l][PRODUCT_W-1:0] + product_cs[l][2*PRODUCT_W-1:PRODUCT_W];
+      product = PRODUCT_W'(product_sum[l]) + {1'b0, product_carry[l], 2'd0};
       if (lane_zero[l]) begin
         magnitude = 15'd0;
       end else if (lane_over[l] || product[PRODUCT_W-1:15] != '0) begin

@@ -112,17 +112,21 @@ module venc_quant #(
   end
 
   // first stage: |c| * R as partial products, the dead zone test
-  logic [2*PRODUCT_W-1:0] product_cs [LANES];
-  logic                   lane_zero [LANES];
-  logic                   lane_neg [LANES];
-  logic                   lane_second;
+  // The reduction leaves carry bits 2:0 at zero, so sum bits 2:0 never reach
+  // bit 16 of the product. Neither is stored.
+  logic [LANES-1:0][PRODUCT_W-1:3] product_sum;
+  logic [LANES-1:0][PRODUCT_W-1:3] product_carry;
+  logic                            lane_zero [LANES];
+  logic                            lane_neg [LANES];
+  logic                            lane_second;
 
   always_ff @(posedge clk) begin
     lane_second <= second;
     for (int l = 0; l < LANES; l++) begin
-      logic        negative;
-      logic [13:0] ones;
-      product_t    rows [16];
+      logic                   negative;
+      logic [13:0]            ones;
+      product_t               rows [16];
+      logic [2*PRODUCT_W-1:0] reduced;
       negative = lane_coef[l][15];
       ones = lane_coef[l][13:0] ^ {14{negative}};
       // |c| = ones + negative, so the product takes R once more when c < 0
@@ -131,7 +135,9 @@ module venc_quant #(
       end
       rows[14] = negative ? product_t'(lane_recip[l]) : '0;
       rows[15] = '0;
-      product_cs[l] <= compress(rows, 15);
+      reduced = compress(rows, 15);
+      product_sum[l] <= reduced[PRODUCT_W-1:3];
+      product_carry[l] <= reduced[2*PRODUCT_W-1:PRODUCT_W+3];
       lane_zero[l] <= negative ? lane_dead_set[l] & (16'(ones) < lane_dead_less[l])
                                : (16'(ones) < lane_dead[l]);
       lane_neg[l] <= negative;
@@ -143,7 +149,7 @@ module venc_quant #(
     for (int l = 0; l < LANES; l++) begin
       product_t    product;
       logic [14:0] magnitude;
-      product = product_cs[l][PRODUCT_W-1:0] + product_cs[l][2*PRODUCT_W-1:PRODUCT_W];
+      product = {product_sum[l] + product_carry[l], 3'd0};
       magnitude = lane_zero[l] ? 15'd0 : product[30:16];
       if (LANES == 4 || !lane_second) begin
         q_mag[15*l +: 15] <= magnitude;
