@@ -223,9 +223,9 @@ module venc_down (
   logic       ready2;
   logic       ready1;
   logic       ready0;
-  logic [7:0] addr2;
-  logic [7:0] addr1;
-  logic [7:0] addr0;
+  logic [4:0] offset2;
+  logic [2:0] offset1;
+  logic       offset0;
 
   assign write3 = l3_valid & l3_row[0];
   assign write2 = ready2 & ~write3;
@@ -244,15 +244,17 @@ module venc_down (
     end
   end
 
+  // Hold only the word offsets. Stored with their level bases, the constant
+  // bits would be flops that synthesis removes.
   always_ff @(posedge clk) begin
     if (l2_valid && l2_row[1] && l2_word[0]) begin
-      addr2 <= BASE_L2 + {3'd0, l2_row[4:2], l2_word[2:1]};
+      offset2 <= {l2_row[4:2], l2_word[2:1]};
     end
     if (l1_valid && l1_row[2] && l1_word[1:0] == 2'd3) begin
-      addr1 <= BASE_L1 + {5'd0, l1_row[4:3], l1_word[2]};
+      offset1 <= {l1_row[4:3], l1_word[2]};
     end
     if (l0_valid && l0_row[3] && l0_word[2:1] == 2'd3) begin
-      addr0 <= BASE_L0 + {7'd0, l0_row[4]};
+      offset0 <= l0_row[4];
     end
   end
 
@@ -274,13 +276,13 @@ module venc_down (
       echelon_addr <= {1'b0, l3_row[4:1], l3_word};
       wdata_q <= {l3_samples, l3_even};
     end else if (write2) begin
-      echelon_addr <= addr2;
+      echelon_addr <= BASE_L2 + 8'(offset2);
       wdata_q <= l2_word_data;
     end else if (write1) begin
-      echelon_addr <= addr1;
+      echelon_addr <= BASE_L1 + 8'(offset1);
       wdata_q <= l1_word_data;
     end else if (write0) begin
-      echelon_addr <= addr0;
+      echelon_addr <= BASE_L0 + 8'(offset0);
       wdata_q <= l0_word_data;
     end else begin
       echelon_addr <= up_rd_addr;
