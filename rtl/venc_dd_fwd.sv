@@ -38,16 +38,18 @@ module venc_dd_fwd (
   end
 
   // stage 6: decompose the originals ahead of the loop
-  logic signed [15:0] original_a;
-  logic signed [15:0] original_h;
-  logic signed [15:0] original_v;
-  logic signed [15:0] original_d;
+  // A is at most 16380 and H, V and D lie within +-8190, so they take 14 and
+  // 15 bits. A wider register would only hold copies of the sign.
+  logic        [13:0] original_a;
+  logic signed [14:0] original_h;
+  logic signed [14:0] original_v;
+  logic signed [14:0] original_d;
 
   always_ff @(posedge clk) begin
-    original_a <= 16'(o00) + 16'(o01) + 16'(o10) + 16'(o11);
-    original_h <= 16'(o00) - 16'(o01) + 16'(o10) - 16'(o11);
-    original_v <= 16'(o00) + 16'(o01) - 16'(o10) - 16'(o11);
-    original_d <= 16'(o00) - 16'(o01) - 16'(o10) + 16'(o11);
+    original_a <= 14'(o00) + 14'(o01) + 14'(o10) + 14'(o11);
+    original_h <= 15'(o00) - 15'(o01) + 15'(o10) - 15'(o11);
+    original_v <= 15'(o00) + 15'(o01) - 15'(o10) - 15'(o11);
+    original_d <= 15'(o00) - 15'(o01) - 15'(o10) + 15'(o11);
   end
 
   // stage 7: clamp the prediction, subtract its decomposition
@@ -73,10 +75,10 @@ module venc_dd_fwd (
   assign prediction_clamped = {p11[11:0], p10[11:0], p01[11:0], p00[11:0]};
 
   always_ff @(posedge clk) begin
-    coef[15:0] <= original_a - p00 - p01 - p10 - p11;
-    coef[31:16] <= original_h - p00 + p01 - p10 + p11;
-    coef[47:32] <= original_v - p00 - p01 + p10 + p11;
-    coef[63:48] <= original_d - p00 + p01 + p10 - p11;
+    coef[15:0] <= {2'd0, original_a} - p00 - p01 - p10 - p11;
+    coef[31:16] <= {original_h[14], original_h} - p00 + p01 - p10 + p11;
+    coef[47:32] <= {original_v[14], original_v} - p00 - p01 + p10 + p11;
+    coef[63:48] <= {original_d[14], original_d} - p00 + p01 + p10 - p11;
   end
 
 endmodule
