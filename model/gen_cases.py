@@ -85,6 +85,40 @@ def random_quantizers(rng):
     return levels
 
 
+# Setting A of the products case gains 8 to 32 below L4, so the dequantizer
+# multiplies steps of 1,024 to 4,095 by |q| of 8 and more, and bits 7 to 14 of
+# its partial products carry without every sum saturating.
+def gain_quantizers(rng):
+    levels = []
+    for level in range(model.LEVELS):
+        level_quantizers = []
+        for _ in range(4):
+            if level < model.LEVELS - 1:
+                step = int(rng.integers(1024, 4096))
+                reciprocal = int(65536 * rng.uniform(8, 32) / step)
+                level_quantizers.append(model.Quantizer(step, reciprocal, 0, int(rng.integers(0, 1024))))
+            else:
+                level_quantizers.append(quantizer(int(rng.integers(1, 64))))
+        levels.append(level_quantizers)
+    return levels
+
+
+# Setting B takes odd reciprocals of up to 17 bits. A reciprocal of
+# floor(65536 / S) has clear low bits wherever S is a power of two, and then
+# the low rows of the quantizer's partial products never meet.
+def odd_reciprocal_quantizers(rng):
+    levels = []
+    for _ in range(model.LEVELS):
+        level_quantizers = []
+        for _ in range(4):
+            step = int(rng.integers(1, 9))
+            reciprocal = 2 * int(rng.integers(0, 65536)) + 1
+            level_quantizers.append(model.Quantizer(step, reciprocal, int(rng.integers(0, 8)),
+                                                    int(rng.integers(0, step + 1))))
+        levels.append(level_quantizers)
+    return levels
+
+
 # Plane content
 
 def smooth(image):
@@ -394,6 +428,21 @@ def random_case():
     ], with_ignored_bits(stream(planes), rng), settings_a, settings_b, planes_expected=2)
 
 
+def products_case():
+    rng = np.random.default_rng(1009)
+    planes = [(rng.integers(0, 4096, (64, 64)), 0), (model.SAMPLE_MAX * rng.integers(0, 2, (64, 64)), 1),
+              (rng.integers(0, 4096, (64, 64)), 2), (model.SAMPLE_MAX * rng.integers(0, 2, (64, 64)), 3)]
+    settings_a = model.Settings(2, TAG_A, gain_quantizers(rng))
+    settings_b = model.Settings(1, TAG_B, odd_reciprocal_quantizers(rng))
+    return Case("products", [
+        "Four planes of random content, uniform 0 to 4095 and each sample 0 or 4095 in turn, types 0 to 3.",
+        "Setting A has steps of 1,024 to 4,095 below L4 with reciprocals 8 to 32 times floor(65536 / S),",
+        "so the dequantizer's products reach bit 14 without saturating. Setting B has steps 1 to 8 with",
+        "random odd reciprocals up to 131,071 and dead zones below 8, so the quantizer's products reach",
+        "bit 30 for both signs.",
+    ], stream(planes), settings_a, settings_b, planes_expected=4)
+
+
 def small_case():
     rng = np.random.default_rng(1008)
     types = [0, 1, 2]
@@ -476,7 +525,7 @@ def main():
 
     used = Counter()
     for build in (workload_case, stalls_case, extremes_case, malformed_case,
-                  commit_case, kernels_case, random_case, small_case):
+                  commit_case, kernels_case, random_case, small_case, products_case):
         used += write_case(build())
 
     unused = [symbol for symbol in range(model.TABLE_ENTRIES)

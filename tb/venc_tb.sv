@@ -1369,11 +1369,8 @@ module venc_tb;
     // Runs with setting A, then B
     // ------------------------------------------------------------------
 
-    static task automatic run_a_then_b(string name, int gap_percent, int ready_percent);
+    static task automatic code_a_then_b(int gap_percent, int ready_percent);
       int last_a;
-      load_case(name);
-      watchdog_ns = 120000.0;
-      power_up();
       setup_setting_a();
       pix_gap_percent = gap_percent;
       bs_ready_percent = ready_percent;
@@ -1391,6 +1388,28 @@ module venc_tb;
       reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
       pix_hold = 0;
       note($sformatf("%0d planes queued with setting B", plane_count));
+    endtask
+
+    static task automatic run_a_then_b(string name, int gap_percent, int ready_percent);
+      load_case(name);
+      watchdog_ns = 120000.0;
+      power_up();
+      code_a_then_b(gap_percent, ready_percent);
+      finish_run();
+    endtask
+
+    // Run the products case after extremes, because the sign-off allows twelve runs at most
+    static task automatic run_extremes();
+      load_case("extremes");
+      watchdog_ns = 200000.0;
+      power_up();
+      code_a_then_b(0, 100);
+
+      // Load the next table only once the core is idle, as a busy core refuses TABLE_DATA writes
+      wait_all_packets();
+      wait_idle("before the products case");
+      load_case("products");
+      code_a_then_b(0, 100);
       finish_run();
     endtask
 
@@ -2552,7 +2571,7 @@ module venc_tb;
       "malformed":    bench::run_malformed();
       "commit":       bench::run_commit();
       "table":        bench::run_table();
-      "extremes":     bench::run_a_then_b("extremes", 0, 100);
+      "extremes":     bench::run_extremes();
       "kernels":      bench::run_a_then_b("kernels", 0, 100);
       "random":       bench::run_a_then_b("random", 25, 70);
       default: begin
