@@ -129,9 +129,7 @@ global_route -end_incremental
 source $::env(VENC_FLOW_DIR)/route_pre.tcl
 
 # Route the changed nets
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 910 "the ECO left nets unrouted"
 }
