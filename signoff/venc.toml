@@ -59,12 +59,6 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan, and the tester holds the core reset steady through the shift"
 
 [[crossing]]
-scheme = "other"
-from = ["fabric_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in scan, and the tester holds the fabric reset steady through the shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.req_toggle"]
 reason = "request toggle of the register bridge, two flops in the core clock"
