@@ -377,6 +377,8 @@ set scan_flops [expr {$flops - [llength $plain]}]
 report [expr {$flops > 0 && ![llength $plain]}] "scan flops" "$scan_flops of $flops flops are scan flops[some $plain]"
 
 # Follow a chain through buffers, inverters and lockup latches from one net to the next SI pin or port
+# Hold repair on the routed design put up to a few dozen buffers on one scan hop, so the search goes
+# 64 cells deep.
 proc next_stage {net depth} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
@@ -392,7 +394,7 @@ proc next_stage {net depth} {
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             return [list flop $inst]
         }
-        if {$depth < 8 && [regexp {^(BUF|INV|HB|DLL|DHL)} $master]} {
+        if {$depth < 64 && [regexp {^(BUF|INV|HB|DLL|DHL)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     set found [next_stage [$output getNet] [expr {$depth + 1}]]
