@@ -377,7 +377,7 @@ set scan_flops [expr {$flops - [llength $plain]}]
 report [expr {$flops > 0 && ![llength $plain]}] "scan flops" "$scan_flops of $flops flops are scan flops[some $plain]"
 
 # Follow a chain through buffers, inverters and lockup latches from one net to the next SI pin or port
-# Hold repair on the routed design put up to a few dozen buffers on one scan hop, so the search goes
+# Hold repair on the routed design put more than eight buffers on some scan hops, so the search goes
 # 64 cells deep.
 proc next_stage {net depth} {
     foreach bterm [$net getBTerms] {
