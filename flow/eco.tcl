@@ -123,18 +123,6 @@ dict for {name net} $dirty {
 puts "venc eco: [dict size $dirty] nets to route again"
 global_route -end_incremental
 
-# Keep route guides on the changed nets only
-# With guides left on every net, the router routed the whole design again over the old wires and
-# stopped at 3.6 million violations.
-set cleared 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $dirty [$net getName]]} {
-        $net clearGuides
-        incr cleared
-    }
-}
-puts "venc eco: route guides cleared on $cleared unchanged nets"
-
 # Fill again with the list of the first fill
 # The placer fills a gap that no cell changed with the same cells as before, so decap lands next to
 # routed wires only around the changed cells, whose nets are routed again.
