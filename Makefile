@@ -23,8 +23,7 @@ include scripts/checks.mk
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
-# Sign-off: build every stage to GDS, repair the routed database, then run the command and the
-# project's own checks
+# Sign-off: build every stage to GDS, then run the command and the project's own checks
 # Every step runs even after a failure, so one run shows every miss, and the target fails at the end.
 SIGNOFF_OUT ?= build/signoff/venc
 SIGNOFF_LOGS := build/signoff-logs
@@ -32,17 +31,16 @@ SIGNOFF_LOGS := build/signoff-logs
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) flow-gds
-	$(MAKE) eco
 	@failed=""; \
 	run() { name=$$1; shift; echo "=== $$name"; \
 	        if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "PASS $$name"; \
 	        else echo "FAIL $$name (see $(SIGNOFF_LOGS)/$$name.log)"; failed="$$failed $$name"; fi; \
 	        tail -n 3 $(SIGNOFF_LOGS)/$$name.log; }; \
 	run signoff signoff run $(CONFIG) --out $(SIGNOFF_OUT); \
-	run scan-shift $(MAKE) scan-shift FLOW_VARIANT=eco; \
+	run scan-shift $(MAKE) scan-shift; \
 	run four-state $(MAKE) four-state; \
-	run gds-layers $(MAKE) gds-layers FLOW_VARIANT=eco; \
-	run final-floorplan $(MAKE) check-final FLOW_VARIANT=eco; \
+	run gds-layers $(MAKE) gds-layers; \
+	run final-floorplan $(MAKE) check-final; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET: misses:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET: every step passed"
 

@@ -3,7 +3,7 @@ include = "signoff/venc.limits.toml"
 design = "design.json"
 
 [vars]
-flow_variant = "eco"
+flow_variant = "base"
 
 [files]
 synth = "build/flow/results/asap7_m7/venc/$flow_variant/1_2_yosys.v"
