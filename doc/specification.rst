@@ -412,6 +412,36 @@ bars. With every net toggling 0.2 times a cycle at the slow corner, and 4 mW
 for each 256x128 SRAM and 2 mW for each two-port, this grid dropped 2.8% at
 worst, an estimate that the workload's own power replaces at sign-off.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 7a77a07. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outline that the
+starting utilization of 52% gives is set from the routed design of run 7
+(runs, second pass to GDS): standard cells of 15,218 um2, the cell area that
+sign-off measured, and macros of 10,393 um2, together 25,611 um2, which need
+an L core of 25,611 / 0.52 = 49,252 um2.
+
+The bounding box keeps the ratio 250:190 (H = 0.76 W), the notch is 40% of
+the width by 45% of the height, and the core is inset 1.08 um, so the L's
+core area is (W - 2.16)(H - 2.16) - 0.4 W x 0.45 H. That area reaches
+49,252 um2 at W = 284.18 um. On the site grid (0.054 x 0.27 um) the outline
+is:
+
+===================== =====================
+item                  value
+===================== =====================
+bounding box          284.202 x 216.0 um
+bounding box area     61,388 um2
+notch                 113.670 x 97.2 um, corner at (170.532, 118.8)
+L area                50,339 um2
+L core area           49,263 um2 (52.0% for 25,611 um2)
+===================== =====================
+
+Run 7 and the runs before it used the first outline, whose core of
+46,170 um2 the routed cells and macros of run 7 fill to 55.5%. The flow takes the
+frozen outline, with the macro places moved to it, at its next full run.
+
 Test
 ----
 

@@ -8,32 +8,40 @@ it reached. Area is standard cell area without taps, fill or decap, except
 for synthesis, where it is Liberty area with the macros. A dash means that
 the run did not measure the figure.
 
-========================= ================================== ================ =============== ========= ======== === ==========
-run                       record                             stage reached    setup (ps / ns) hold (ps) overflow DRC area (um2)
-========================= ================================== ================ =============== ========= ======== === ==========
-synthesis, speed script   Synthesis cell counts              synthesis        --              --        --       --  22,066
-synthesis, 2 lanes, speed Synthesis cell counts              synthesis        --              --        --       --  21,635
-synthesis, area script    Synthesis cell counts              synthesis        --              --        --       --  22,437
-synthesis at 4cfa500      Synthesis cell counts              synthesis        --              --        --       --  22,394
-placement 1               First placements                   placement        -110.1 / -21.4  --        --       --  --
-placement 2               First placements                   global placement -138.0 / -21.7  --        --       --  --
-placement 3               First placements                   global placement -77.4 / -3.8    --        --       --  --
-placement 4               First placements                   placement        met             --        0        --  --
-placement 5               First placements                   placement        +0.2 / 0        -14.1     --       --  13,347
-clock tree 1              Clock tree runs                    clock tree       -90.6 / -0.89   +9.8      --       --  --
-clock tree 2              Clock tree runs                    clock tree       -175.4 / -6.93  -206.3    --       --  --
-clock tree 3              Clock tree runs                    clock tree       -327.9 / -61.4  -200.9    --       --  --
-clock tree 4              Clock tree runs                    clock tree       -248.2 / -7.39  -94.2     --       --  --
-clock tree 5              Clock tree runs                    clock tree       -94.6 / -0.59   +10.0     --       --  14,308
-global route 1            Global route of the clock tree run global route     -122.9 / -0.45  +10.0     0        --  --
-placement 6               First pass to GDS                  placement        met             --        --       --  13,706
-clock tree 6              First pass to GDS                  clock tree       -29.3 / -0.64   +10.0     --       --  --
-first pass 6              First pass to GDS                  GDS, sign-off    -25.6 / --      -109.7    0        0   14,638
-========================= ================================== ================ =============== ========= ======== === ==========
+========================= ================================== ================ =============== ========= ======== ========= ==========
+run                       record                             stage reached    setup (ps / ns) hold (ps) overflow DRC       area (um2)
+========================= ================================== ================ =============== ========= ======== ========= ==========
+synthesis, speed script   Synthesis cell counts              synthesis        --              --        --       --        22,066
+synthesis, 2 lanes, speed Synthesis cell counts              synthesis        --              --        --       --        21,635
+synthesis, area script    Synthesis cell counts              synthesis        --              --        --       --        22,437
+synthesis at 4cfa500      Synthesis cell counts              synthesis        --              --        --       --        22,394
+placement 1               First placements                   placement        -110.1 / -21.4  --        --       --        --
+placement 2               First placements                   global placement -138.0 / -21.7  --        --       --        --
+placement 3               First placements                   global placement -77.4 / -3.8    --        --       --        --
+placement 4               First placements                   placement        met             --        0        --        --
+placement 5               First placements                   placement        +0.2 / 0        -14.1     --       --        13,347
+clock tree 1              Clock tree runs                    clock tree       -90.6 / -0.89   +9.8      --       --        --
+clock tree 2              Clock tree runs                    clock tree       -175.4 / -6.93  -206.3    --       --        --
+clock tree 3              Clock tree runs                    clock tree       -327.9 / -61.4  -200.9    --       --        --
+clock tree 4              Clock tree runs                    clock tree       -248.2 / -7.39  -94.2     --       --        --
+clock tree 5              Clock tree runs                    clock tree       -94.6 / -0.59   +10.0     --       --        14,308
+global route 1            Global route of the clock tree run global route     -122.9 / -0.45  +10.0     0        --        --
+placement 6               First pass to GDS                  placement        met             --        --       --        13,706
+clock tree 6              First pass to GDS                  clock tree       -29.3 / -0.64   +10.0     --       --        --
+first pass 6              First pass to GDS                  GDS, sign-off    -25.6 / --      -109.7    0        0         14,638
+placement 7               Second pass to GDS                 placement        -0.4 / -0.0007  --        --       --        --
+clock tree 7              Second pass to GDS                 clock tree       -49.4 / -8.44   -2.9      --       --        --
+global route 7            Second pass to GDS                 global route     -75.8 / -2.66   +10.0     0        --        --
+detailed route 7          Second pass to GDS                 GDS              -58.7 / -1.92   --        0        0         --
+ECO 7 (stopped)           Second pass to GDS                 ECO route        -46.3 / -1.30   +10.0     --       3,646,854 --
+second pass 7             Second pass to GDS                 GDS, sign-off    -53.2 / -1.61   -102.8    0        0         15,218
+========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
 slack is from before repair. Placement 4's global route used 16% of the
 routing resources without overflow, as its record says. Global route 1 is
-the run's own figure after repair at global route. First pass 6 gives
-sign-off's own figures: setup at func SS, hold at shift SS, DRC beyond the
-stock markers.
+the run's own figure after repair at global route. First pass 6 and second
+pass 7 give sign-off's own figures: setup at func SS, hold at shift SS, DRC
+beyond the stock markers. Detailed route 7 is the flow's final report. ECO 7
+gives its own placement estimate after repair and the router's marker count
+when it was stopped.
