@@ -149,8 +149,11 @@ hops between fabric flops (``u_ahb.ahb_hrdata``) and the fabric-to-core D
 paths of the register bridge. The flow repairs hold with the functional
 constraints only, where the two clocks are asynchronous. The clock slew
 buffers of the tree stage removed every pin over 50 ps at the slow corner
-on placement parasitics, but the routed gated copies still reach 168 ps;
-their routed clock nets have not been traced yet. The seven scan ports join
+on placement parasitics, but the routed gated copies still reach 168 ps.
+The worst pin's leaf net has 9 loads over 41 x 7.6 um, driven by a BUFx12
+behind two more BUFx12 and the group's ICGx1, which does not explain the
+slew by fanout or span, so the routed wire of that net is the next thing to
+read. The seven scan ports join
 the chains directly, because the stitch connects the port nets and not the
 port buffers.
 
