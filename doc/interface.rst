@@ -152,11 +152,14 @@ Requests that meet
 ============================================= ================================================================
 requests                                      outcome
 ============================================= ================================================================
-shadow register write and a plane's first     The plane takes the settings as they were before the write; the
-beat in the same core cycle                   write lands in the shadow registers for a later commit.
-``CTRL.COMMIT`` write and a plane's first     The commit stays pending and applies at the next plane's first
-beat in the same core cycle                   beat. The plane takes what the pending state was before the write.
-two commits before a first beat               One commit; the plane takes the shadow as it is at its first beat.
+shadow register write in the core cycle       The plane takes the settings as they were before the write; the
+after a plane's first beat                    write lands in the shadow registers for a later commit. A write
+                                              in the cycle of the first beat itself is taken by the plane.
+``CTRL.COMMIT`` write in the core cycle       The commit stays pending and applies at the next plane's first
+after a plane's first beat                    beat. A commit written in the cycle of the first beat itself
+                                              applies to the plane.
+two commits before a first beat               One commit; the plane takes the shadow as it is one core cycle
+                                              after its first beat.
 ``TABLE_DATA`` write while not idle           ERROR, nothing changes, ``TABLE_INDEX`` does not increment.
 ``TABLE_DATA`` write and a first beat in the  The encoder was idle when the write was decided, so the write
 same core cycle                               completes and the plane is coded with the new entry.

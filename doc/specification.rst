@@ -264,9 +264,9 @@ Settings and commit
 ~~~~~~~~~~~~~~~~~~~
 
 Kernel select, the tag and the quantizer settings are written to shadow
-registers at any time. Writing ``CTRL.COMMIT`` requests a commit. At the
-first beat of every plane, the plane takes a copy of its settings, stored
-with its tile buffer pair:
+registers at any time. Writing ``CTRL.COMMIT`` requests a commit. One core
+cycle after the first beat of every plane, the plane takes a copy of its
+settings, stored with its tile buffer pair:
 
 * from the shadow registers, if a commit is pending (the pending request is
   then cleared);
@@ -439,8 +439,22 @@ L core area           49,263 um2 (52.0% for 25,611 um2)
 ===================== =====================
 
 Run 7 and the runs before it used the first outline, whose core of
-46,170 um2 the routed cells and macros of run 7 fill to 55.5%. The flow takes the
-frozen outline, with the macro places moved to it, at its next full run.
+46,170 um2 the routed cells and macros of run 7 fill to 55.5%. Run 8 and
+later take the frozen outline. The macro and pin places follow from the
+outline's corners, so they moved with it.
+
+The RTL has changed once since the freeze:
+
+=============================================== ==========================================
+change                                          reason
+=============================================== ==========================================
+The register block acts on a plane's first      Run 7's sign-off missed setup by 53.2 ps
+beat one core cycle after it is accepted, so    from ``pix_tvalid`` to those enables. The
+the clock gates of the saved settings copies    tree clocks each gate about 190 ps ahead
+take their enable from flops. Requests that     of its flops. Moving the gates to the
+meet a first beat now resolve one cycle later   leaves of their subtrees gained 80 ps of
+(interface, requests that meet).                clock and lost it to the enable's fanout.
+=============================================== ==========================================
 
 Test
 ----

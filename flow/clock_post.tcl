@@ -91,15 +91,10 @@ report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
-# Repair setup and hold in functional mode
+# Repair setup and hold in functional mode; the shift hold step after the tree takes the scan hops
 repair_timing_helper
 detailed_placement
 
-# Repair hold once more with scan enable and test mode free, for the shift paths
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
-detailed_placement
 check_placement -verbose
 
 # Connect the supplies of clock and repair buffers

@@ -11,6 +11,7 @@ export PLATFORM_DIR = $(VENC_ROOT)/build/platform/asap7_m7
 export VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join("$(VENC_ROOT)/" + f for f in json.load(open("$(VENC_ROOT)/design.json"))["files"]))')
 export SDC_FILE = $(VENC_ROOT)/constraints/venc_func.sdc
 export VENC_SDC = $(SDC_FILE)
+export VENC_SHIFT_SDC = $(VENC_ROOT)/constraints/venc_shift.sdc
 
 # Macros, typical views only
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -46,11 +47,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # The die is the L itself, a polygon, rather than a rectangle with the notch blocked. OpenROAD carries
 # the polygon through rows, taps, the grid, placement and routing, and the abstract then shows the notch
 # as an obstruction over every layer, which is what the chip's floorplan needs.
-# Size: the L's core holds the first synthesis at LANES = 4 (13,487 um2 of cells with scan flops) and the
-# macros (10,393 um2) at 52%, with the bounding box kept at 250:190 and the notch at 40% x 45%.
-# The core is inset 1.08 um, on the site grid (0.054 x 0.27 um).
-export DIE_AREA = 0 0 275.184 0 275.184 115.02 165.132 115.02 165.132 209.25 0 209.25
-export CORE_AREA = 1.08 1.08 274.104 1.08 274.104 113.94 164.052 113.94 164.052 208.17 1.08 208.17
+# Size: the outline fixed at RTL freeze, from the routed cells (15,218 um2) and macros (10,393 um2) at
+# 52% of the L's core, with the bounding box kept at 250:190 and the notch at 40% x 45%. The core is
+# inset 1.08 um, on the site grid (0.054 x 0.27 um), and holds 49,263 um2.
+export DIE_AREA = 0 0 284.202 0 284.202 118.8 170.532 118.8 170.532 216.0 0 216.0
+export CORE_AREA = 1.08 1.08 283.122 1.08 283.122 117.72 169.452 117.72 169.452 214.92 1.08 214.92
 export POST_FLOORPLAN_TCL = $(VENC_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(VENC_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(VENC_FLOW_DIR)/macro_place.tcl
@@ -67,6 +68,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(VENC_FLOW_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(VENC_FLOW_DIR)/resize_pre.tcl
+# Slew on the routed and extracted design came out up to 13% above the estimate that repair saw at
+# global route (0.363 ns on a 0.32 ns limit), so repair aims 20% below the limit.
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(VENC_FLOW_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
 
@@ -74,6 +78,10 @@ export TNS_END_PERCENT = 100
 # BUFx12 gives about the insertion delay of the BUFx24 that the tool picks by itself (484 against
 # 491 ps to the free registers at the slow corner) with smaller cells.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder's leaf clusters reach 50 um across. Where the flops of a gated group lie apart, the
+# router took such a leaf net over 168 um of M2 to M4 with 82 vias, and its pins saw 168 ps of slew at
+# the typical corner against 60 ps. Leaves of at most 20 um keep those nets short.
+export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VENC_FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(VENC_FLOW_DIR)/clock_post.tcl

@@ -33,6 +33,7 @@ synth floorplan place: platform
 # so these targets call its do- steps, which read only the previous stage's database.
 cts: platform
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 grt: platform
 	$(ORFS) do-5_1_grt

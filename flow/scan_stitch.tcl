@@ -113,6 +113,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains $members
 }
 
+# Place a port buffer just inside the core next to a pin
+proc place_buffer {name bterm} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Put a buffer behind an input port and return the net that it drives
+proc port_buffer {port_net name bterm} {
+    set buffer [place_buffer $name $bterm]
+    [$buffer findITerm A] connect $port_net
+    set buffered [odb::dbNet_create [ord::get_db_block] "${name}_y"]
+    [$buffer findITerm Y] connect $buffered
+    return $buffered
+}
+
 # Stitch each chain from scan_in to scan_out
 set lockups 0
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
@@ -121,9 +143,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set scan_out_term [$block findBTerm "scan_out\[$chain\]"]
 
-    # Stitch scan_in through the chain
+    # Buffer scan_in at the pin, like every other input
     set previous {}
-    set source_net $scan_in
+    set source_net [port_buffer $scan_in "scan_in_buffer_$chain" [$block findBTerm "scan_in\[$chain\]"]]
     foreach member $members {
         lassign $member inst clock
         set si [$inst findITerm SI]
@@ -148,27 +170,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous $member
     }
 
-    # Drive scan_out from the last flop, through its port buffer if it has one, and drop the
-    # tie cell that held it low
-    set port_pin $scan_out_term
-    foreach iterm [[$scan_out_term getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            set port_pin [[$iterm getInst] findITerm A]
+    # Drive scan_out from the last flop through a port buffer, and drop the tie cell that held it low
+    # Timing-driven global placement removed the synthesized port buffer, so the tie drives the pin.
+    set port_net [$scan_out_term getNet]
+    set driver {}
+    set loads 0
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
         }
     }
-    set tie_net [$port_pin getNet]
-    $port_pin disconnect
-    $port_pin connect $source_net
-    set tie {}
-    foreach iterm [$tie_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            set tie [$iterm getInst]
+    if {$loads > 0} {
+        $scan_out_term disconnect
+        set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+        $scan_out_term connect $port_net
+    } else {
+        while {$driver ne {} && [regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+            set input_net {}
+            if {[$driver findITerm A] ne "NULL"} {
+                set input_net [[$driver findITerm A] getNet]
+            }
+            odb::dbInst_destroy $driver
+            set driver {}
+            if {$input_net eq {} || $input_net eq "NULL" || [llength [$input_net getBTerms]] > 0} {
+                break
+            }
+            foreach iterm [$input_net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    set driver {}
+                    break
+                }
+                set driver [$iterm getInst]
+            }
+            if {[llength [$input_net getITerms]] <= 1} {
+                odb::dbNet_destroy $input_net
+            }
         }
     }
-    if {$tie ne {} && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tie_net
-    }
+    set buffer [place_buffer "scan_out_buffer_$chain" $scan_out_term]
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $source_net
     puts "venc scan: chain $chain has [llength $members] flops, [lindex $members 0 1] first"
 }
 puts "venc scan: $chain_count chains stitched, $lockups lockup latches"

@@ -68,6 +68,7 @@ module venc_regs (
   logic [31:0] shadow_data;
 
   logic        commit_pending;
+  logic        plane_started;
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
   logic [5:0]  table_index;
@@ -120,13 +121,24 @@ module venc_regs (
     end
   end
 
-  // A commit written in the cycle of a first beat stays pending for the
+  // Act on a first beat one cycle after it is accepted. The beat comes late
+  // from the pixel port, and it would otherwise reach the clock gates of the
+  // saved copies, which the tree clocks well ahead of their flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plane_started <= 1'b0;
+    end else begin
+      plane_started <= plane_start;
+    end
+  end
+
+  // A commit written in the cycle after a first beat stays pending for the
   // next plane, since that plane has already taken the older state.
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_pending <= 1'b1;
     end else begin
-      commit_pending <= (write && word == WORD_CTRL && req_wdata[8]) || (commit_pending && !plane_start);
+      commit_pending <= (write && word == WORD_CTRL && req_wdata[8]) || (commit_pending && !plane_started);
     end
   end
 
@@ -303,21 +315,20 @@ module venc_regs (
     if (rst) begin
       pair_slot <= 2'b00;
       last_slot <= 1'b0;
-    end else if (plane_start && commit_pending) begin
+    end else if (plane_started && commit_pending) begin
       pair_slot[plane_pair] <= free_slot;
       last_slot <= free_slot;
-    end else if (plane_start) begin
+    end else if (plane_started) begin
       pair_slot[plane_pair] <= last_slot;
     end
   end
 
-  // Saved copies, no reset of their own. Each group of one quantizer set has
-  // its own clock gate, so that the gate sits among its flops at the end of
-  // the clock tree and its enable gets nearly a full cycle.
+  // Saved copies, no reset of their own, with a clock gate for each group of
+  // one quantizer set
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic slot_enable;
 
-    assign slot_load[slot] = plane_start && commit_pending && free_slot == 1'(slot);
+    assign slot_load[slot] = plane_started && commit_pending && free_slot == 1'(slot);
     assign slot_enable = rst || slot_load[slot];
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group

@@ -362,6 +362,16 @@ module control_tb;
     table_miss = 1'b0;
   endtask
 
+  // Put a first beat in the core cycle before the next register access
+  task automatic start_plane_before_access(input bit pair);
+    @(posedge u_bridge.new_request);
+    #0.05;
+    plane_start = 1'b1;
+    plane_pair = pair;
+    core_edge();
+    plane_start = 1'b0;
+  endtask
+
   // Put a first beat in the same core cycle as the next register access
   task automatic start_plane_with_access(input bit pair);
     @(posedge req_valid);
@@ -625,12 +635,12 @@ module control_tb;
     #0.1;
     check({set_kernel, set_tag, set_quant} === pack(settings_c), "set_ outputs not moved two cycles after up_pair");
 
-    // requests that meet a first beat in one core cycle
-    $display("control: shadow write and first beat in one cycle");
+    // requests that meet a first beat
+    $display("control: shadow write in the cycle after a first beat");
     write_word(ADDR_CTRL, 32'h0000_0101);
     fork
       write_word(ADDR_TAG, 32'hCAFE_0001);
-      start_plane_with_access(1'b0);
+      start_plane_before_access(1'b0);
     join
     expect_pair(1'b0, settings_a, "plane takes the shadow before the write");
     expect_word(ADDR_TAG, 32'hCAFE_0001);
@@ -638,10 +648,10 @@ module control_tb;
     shadow.tag = 32'hCAFE_0001;
     settings_d = shadow;
 
-    $display("control: commit and first beat in one cycle");
+    $display("control: commit in the cycle after a first beat");
     fork
       write_word(ADDR_CTRL, 32'h0000_0101);
-      start_plane_with_access(1'b1);
+      start_plane_before_access(1'b1);
     join
     expect_pair(1'b1, settings_a, "plane without a pending commit takes the previous plane");
     expect_word(ADDR_CTRL, 32'h0000_0101);
@@ -653,10 +663,29 @@ module control_tb;
     write_word(ADDR_CTRL, 32'h0000_0101);
     fork
       write_word(ADDR_CTRL, 32'h0000_0101);
+      start_plane_before_access(1'b1);
+    join
+    expect_pair(1'b1, shadow, "pending commit and a new one after a first beat");
+    expect_word(ADDR_CTRL, 32'h0000_0101);
+
+    $display("control: shadow write and first beat in one cycle");
+    fork
+      write_word(ADDR_TAG, 32'hCAFE_0005);
+      start_plane_with_access(1'b0);
+    join
+    shadow.tag = 32'hCAFE_0005;
+    expect_pair(1'b0, shadow, "plane takes a shadow write in the cycle of its first beat");
+    expect_word(ADDR_CTRL, 32'h0000_0001);
+
+    $display("control: commit and first beat in one cycle");
+    write_word(ADDR_TAG, 32'hCAFE_0006);
+    shadow.tag = 32'hCAFE_0006;
+    fork
+      write_word(ADDR_CTRL, 32'h0000_0101);
       start_plane_with_access(1'b1);
     join
-    expect_pair(1'b1, shadow, "pending commit and a new one at a first beat");
-    expect_word(ADDR_CTRL, 32'h0000_0101);
+    expect_pair(1'b1, shadow, "plane takes a commit in the cycle of its first beat");
+    expect_word(ADDR_CTRL, 32'h0000_0001);
 
     $display("control: two commits before a first beat");
     write_word(ADDR_TAG, 32'hCAFE_0003);
