@@ -439,9 +439,9 @@ L core area           49,263 um2 (52.0% for 25,611 um2)
 ===================== =====================
 
 Run 7 and the runs before it used the first outline, whose core of
-46,170 um2 the routed cells and macros of run 7 fill to 55.5%. Run 8 and
-later take the frozen outline. The macro and pin places follow from the
-outline's corners, so they moved with it.
+46,170 um2 the routed cells and macros of run 7 fill to 55.5%, and so did
+run 8. Run 9 and later take the frozen outline. The macro and pin places
+follow from the outline's corners, so they moved with it.
 
 The RTL has changed once since the freeze:
 
