@@ -96,7 +96,7 @@ proc end_on_later_stage {members} {
 # Cut into chains of equal length, each with its clocks kept together
 # Fabric flops go first, so that every chain ends on a core flop and scan_out stays in the core
 # clock's timing like the other scan ports.
-set chains {}
+set runs {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
@@ -109,8 +109,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend fabric $member
         }
     }
-    set members [concat [end_on_later_stage $fabric] [end_on_later_stage $core]]
-    lappend chains $members
+    lappend runs $fabric $core
+}
+
+# Hand a run made only of synchronizer first stages to the longest run of its clock
+# A cut can leave a chain with one or two fabric flops, and if all are first stages, no order of
+# them can end the run on a later stage.
+proc first_stages_only {members} {
+    foreach member $members {
+        if {![lindex $member 4]} {
+            return 0
+        }
+    }
+    return [expr {[llength $members] > 0}]
+}
+for {set index 0} {$index < [llength $runs]} {incr index} {
+    set members [lindex $runs $index]
+    if {![first_stages_only $members]} {
+        continue
+    }
+    set longest -1
+    for {set other [expr {$index % 2}]} {$other < [llength $runs]} {incr other 2} {
+        if {$other != $index && ($longest < 0 || [llength [lindex $runs $other]] > [llength [lindex $runs $longest]])} {
+            set longest $other
+        }
+    }
+    lset runs $longest [concat $members [lindex $runs $longest]]
+    lset runs $index {}
+    puts "venc scan: [llength $members] first stages moved from chain [expr {$index / 2}] to chain [expr {$longest / 2}]"
+}
+
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set fabric [lindex $runs [expr {2 * $chain}]]
+    set core [lindex $runs [expr {2 * $chain + 1}]]
+    lappend chains [concat [end_on_later_stage $fabric] [end_on_later_stage $core]]
 }
 
 # Place a port buffer just inside the core next to a pin
