@@ -369,12 +369,12 @@ are forced on while the core is in reset.
 Floorplan
 ---------
 
-The block is an L, cut from a bounding box of 275.184 x 209.25 um by a notch
-of 110.052 x 94.23 um (40% of the width by 45% of the height) at the upper
-right, which the ISP statistics block fills. The die is the L itself. The
-size follows from the first synthesis at four lanes, with scan flops: cells
-of 13,487 um2 and macros of 10,393 um2 fill 52% of a core of 45,924 um2. On
-the site grid the L's core is 46,170 um2, inset 1.08 um from the die.
+The block is an L, cut from a bounding box of 284.202 x 216.0 um by a notch
+of 113.670 x 97.2 um (40% of the width by 45% of the height) at the upper
+right, which the ISP statistics block fills. The die is the L itself, and
+its core, inset 1.08 um, holds 49,263 um2. The size was fixed at RTL
+freeze, as derived below. Before the freeze the outline followed the first
+synthesis (a bounding box of 275.184 x 209.25 um).
 
 ============================ ==================================================
 item                         placement

@@ -80,7 +80,8 @@ export TNS_END_PERCENT = 100
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree builder's leaf clusters reach 50 um across. Where the flops of a gated group lie apart, the
 # router took such a leaf net over 168 um of M2 to M4 with 82 vias, and its pins saw 168 ps of slew at
-# the typical corner against 60 ps. Leaves of at most 20 um keep those nets short.
+# the typical corner against 60 ps. Leaves here are held to 20 um, which the small gated trees of the
+# register file do not follow: one of them still had a 27 x 15 um leaf and 111 ps in run 9.
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VENC_FLOW_DIR)/clock_pre.tcl

@@ -35,13 +35,24 @@ global route 7            Second pass to GDS                 global route     -7
 detailed route 7          Second pass to GDS                 GDS              -58.7 / -1.92   --        0        0         --
 ECO 7 (stopped)           Second pass to GDS                 ECO route        -46.3 / -1.30   +10.0     --       3,646,854 --
 second pass 7             Second pass to GDS                 GDS, sign-off    -53.2 / -1.61   -102.8    0        0         15,218
+clock tree 8              Third pass                         clock tree       -77.8 / -6.60   -3.3      --       --        --
+global route 8            Third pass                         global route     -100.0 / -3.28  -1.6      0        --        --
+third pass 8              Third pass                         GDS, sign-off    -64.4 / -1.70   -108.9    0        0         14,932
+placement 9 (stopped)     Fourth pass                        global placement --              --        --       --        --
+clock tree 9              Fourth pass                        clock tree       -17.2 / -0.20   +10.1     --       --        --
+global route 9            Fourth pass                        global route     -6.9 / -0.0075  -0.4      0        --        --
+detailed route 9          Fourth pass                        GDS              -39.7 / -0.28   --        0        0         --
+fourth pass 9             Fourth pass                        GDS, sign-off    -23.7 / -0.108  -4.6      0        0         14,794
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
 slack is from before repair. Placement 4's global route used 16% of the
 routing resources without overflow, as its record says. Global route 1 is
-the run's own figure after repair at global route. First pass 6 and second
-pass 7 give sign-off's own figures: setup at func SS, hold at shift SS, DRC
-beyond the stock markers. Detailed route 7 is the flow's final report. ECO 7
+the run's own figure after repair at global route. The sign-off rows give
+sign-off's own figures: setup at func SS, the worst hold of every mode and
+corner (shift SS up to run 8, shift FF in run 9), DRC beyond the stock
+markers. Runs 8 and 9 are each one ``make signoff`` from a clean checkout;
+placement 9 stopped at the scan stitch (FLW-0906), and clock tree 9 gives the
+hold after the shift hold step. Detailed route 7 is the flow's final report. ECO 7
 gives its own placement estimate after repair and the router's marker count
 when it was stopped.

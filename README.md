@@ -12,49 +12,52 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 
 ![Routed venc](runs/venc_routed.png)
 
-The routed design at four lanes (run 7, second pass to GDS, flow at commit
-8a11539 with the RTL of 7742669): tile buffers, echelon and recon SRAMs in
-the left arm, the coefficient queues at the west end of the right arm, the
-notch empty.
+The routed design at four lanes (run 9, fourth pass, commit f7d905f) on the
+frozen outline: tile buffers, echelon and recon SRAMs in the left arm, the
+coefficient queues at the west end of the right arm, the notch empty.
 
 ## Status
 
-The design is **not signed off**. Run 7 took it through every stage to GDS
-with no routing or DRC violation, and `signoff run signoff/venc.toml` on that
-GDS passes routing, DRC, LVS, IR drop, power, gate simulation, equivalence,
-crossings, structure, coverage and mutants. Setup misses by 53.2 ps at the
-slot clock gate enables, hold by 17.3 ps in functional mode and by 102.8 ps
-in shift, clock pin slew reaches 168 ps at TT on the register file's gated
-copies, 18 pins exceed the data slew limit and seven scan ports have no
-buffer. The ECO stage that was to repair the routed database did not route
-(runs/second_pass.rst). Each miss is in `signoff/pending`.
+The design is **not signed off**. Run 9 is one `make signoff` from a clean
+checkout of commit f7d905f: every stage to GDS with no routing or DRC
+violation, then `signoff run signoff/venc.toml` and the project's own
+checks. Sign-off passes routing, DRC, LVS, IR drop, power, electrical
+rules, gate simulation, equivalence, the rtl check, crossings, structure,
+coverage and mutants. Setup misses by 23.7 ps on 9 endpoints (a register
+write into the quantizer shadow registers' clock gate enables), hold by
+3.7 ps in functional mode and by 4.6 ps in shift, both at FF, and clock pin
+slew reaches 111 ps at TT on gated register file leaves. Each miss is in
+`signoff/pending` (runs/fourth_pass.rst). The SRAM macros have typical
+views only, so timing at their pins, power and IR drop are estimates. The ECO stage that is to repair the
+routed database does not route yet (runs/second_pass.rst), so `make signoff`
+leaves it out.
 
-The RTL is frozen at commit 7a77a07. Its register declarations were repacked
-after run 7, so that sign-off can pair every register of the netlist with the
-RTL. A synthesis of the frozen RTL passes the `rtl` check; run 7's own
-netlist predates that change. The frozen outline (284.202 x 216.0 um, from
-the routed area at 52%) is derived in the specification's floorplan section,
-and the flow takes it at its next full run.
+The RTL was frozen at commit 7a77a07 and has changed once since, for the
+setup miss at the settings copies' clock gates; the specification's
+floorplan section lists the change with its reason and derives the frozen
+outline (284.202 x 216.0 um, L core 49,263 um2) from the routed area of run 7
+at 52%. Runs 9 and later use that outline.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | -53.2 ps, 45 endpoints, TNS -1.61 ns (**missed**) | sign-off of run 7 (flow 8a11539, RTL 7742669, configuration 708244d) |
-| hold, every corner | 10 ps uncertainty | -17.3 ps in `func`, -102.8 ps in `shift` (**missed**) | sign-off of run 7 |
-| fabric clock | 2.5 ns | met | sign-off of run 7 |
-| clock pin slew at TT | 60 ps | 168.2 ps, 64 of 15,232 pins (**missed**) | sign-off of run 7 |
-| throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4`; 2,793 at `LANES = 2` | sign-off of run 7; `make bench-lanes2` |
-| cells as placed | about 50,000 | 110,650 (**missed**, see below) | sign-off of run 7 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | -23.7 ps, 9 endpoints, TNS -0.108 ns (**missed**) | sign-off of run 9 (f7d905f) |
+| hold, every corner | 10 ps uncertainty | -3.7 ps in `func`, -4.6 ps in `shift`, both at FF (**missed**) | sign-off of run 9 |
+| fabric clock | 2.5 ns | met | sign-off of run 9 |
+| clock pin slew at TT | 60 ps | 111.0 ps, 36 of 15,222 pins (**missed**) | sign-off of run 9 |
+| data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | sign-off of run 9 |
+| throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4`; 2,793 at `LANES = 2` | sign-off of run 9; `make bench-lanes2` |
+| cells as placed | about 50,000 | 105,483 (**missed**, see below) | sign-off of run 9 |
 | SRAMs | nine | seven 256x128, two 128x64 two-ports | |
-| SLVT share | at most 28% of cells | 0% | `make check-final` on run 7 |
-| starting utilization of the L | 52% | 52.2% at placement; frozen outline 52.0% of the routed area | run 7; specification |
+| SLVT share | at most 28% of cells | 0% | `make check-final` on run 9 |
+| starting utilization of the L | 52% | 49.8% at placement, 51.1% routed, on the frozen outline | run 9 |
 | reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two (RTL assertion, every run) | `make bench`, `make bench-lanes2` |
-| layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | `make gds-layers` and `make check-final` on run 7 |
-| static IR drop | 3% per rail | 1.30% (9.1 mV) at the workload's 97.7 mW | sign-off of run 7 |
-| DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | sign-off of run 7 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off of run 7 |
-| coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | sign-off of run 7 |
-| scan chains | eight, balanced within 5% | eight of 1,903 or 1,904 flops, every bit shifted through | `make scan-shift` on run 7 |
-| no unknown control output after reset | none | none in 794 core and 300 fabric cycles | `make four-state` at run 7's commit |
+| layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | `make gds-layers` and `make check-final` on run 9 |
+| static IR drop | 3% per rail | 1.48% (10.4 mV) at the workload's 93.2 mW, an estimate | sign-off of run 9 |
+| DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | sign-off of run 9 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off of run 9 |
+| coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | sign-off of run 9 |
+| scan chains | eight, balanced within 5% | eight of 1,902 or 1,903 flops, every bit shifted through | `make scan-shift` on run 9 |
+| no unknown control output after reset | none | none in 794 core and 300 fabric cycles | `make four-state` on run 9 |
 
 Cell count: the design is 2.2 times the planned size. The predictor alone is
 about 27,000 cells, because one quad a cycle needs eight 4-tap filter
