@@ -115,6 +115,13 @@ worst clock pin sits on a leaf of a quantizer shadow register group: its
 net spans 27 x 15 um, so the 20 um cluster limit did not reach these small
 gated trees.
 
+With the pending list brought up to these misses, ``signoff run
+signoff/venc.toml --record`` on the same build gave::
+
+    SIGNOFF OPEN venc (not signed off): 26 passed; open: slack, clocks
+
+and wrote ``runs/signoff.csv``.
+
 The own checks passed: all eight chains shift (1,902 or 1,903 flops), the
 four-state simulation (794 core and 300 fabric cycles), no shape above M7,
 and the floorplan check at 51.1% of the frozen L's core with 0% SLVT.
