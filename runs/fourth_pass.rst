@@ -126,10 +126,27 @@ The own checks passed: all eight chains shift (1,902 or 1,903 flops), the
 four-state simulation (794 core and 300 fabric cycles), no shape above M7,
 and the floorplan check at 51.1% of the frozen L's core with 0% SLVT.
 
+ECO route probe
+---------------
+
+To find why the ECO's detailed route of run 7 met millions of violations,
+``detailed_route -droute_end_iter 1`` was run on run 9's routed database
+as read from disk, with nothing changed. The router took every net again
+from its stored guides, counted 972 violations at 90% of its first pass
+(against millions in the ECO), and then stopped::
+
+    [ERROR DRT-1231] Pin u_regs.g_slot\[0\].g_group\[4\].copy\[24\]$_DFF_P_/SE does not have access point
+
+So reading the routed database back is not what broke the ECO, and the ECO
+must clear the wires of more than the nets it changed. What the ECO does on
+top (taking out and putting back decap and fill, incremental global
+routing) was not tested separately.
+
 Next
 ----
 
 Each remaining miss is small and on the routed database: resize the write
 decode's gates and repair the last hold paths in an ECO, which needs the
-ECO's detailed route to work first, and bring the gated register file
-leaves under 60 ps.
+ECO's detailed route to work first (next to try: clear every signal wire,
+keep the guides, and route the whole block again), and bring the gated
+register file leaves under 60 ps.
