@@ -39,7 +39,7 @@ close $handle
 if {![regexp "export [dict get $templates $corner]\\s*=((?:\[^\\n\]*\\\\\\n)*\[^\\n\]*)" $config -> list]} {
     error "no Liberty list for $corner in $platform/config.mk"
 }
-foreach vt {LVT RVT} {
+foreach vt {L R} {
     foreach template [string map [list "\\\n" " "] $list] {
         set file [string map [list {$(LIB_DIR)} $platform/lib/NLDM PLACEHOLDER $vt] $template]
         read_liberty $file

@@ -83,6 +83,7 @@ installed with the flow.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results |
 | `make eco` | repairs the routed database with extracted parasitics in a variant of its own (does not route yet, see `runs/second_pass.rst`) |
 | `make signoff` | every stage to GDS, then `signoff run` and the project's own checks |
+| `make handoff` | the views for chip integration from the final database: GDS, abstract LEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), both SDC files and the platform script, under `build/flow/handoff/` |
 | `make flow-counts` | synthesis at both lane counts |
 | `make flow-ci` | the flow through global placement with its checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
