@@ -28,8 +28,9 @@ Outline and pins
 
 The block is an L. The notch at the upper right, 40% of the width by 45% of
 the height, is left for the ISP statistics block, and its two edges carry no
-pins. The notch is blocked for cells and for every routing layer inside the
-block's rectangle.
+pins. The abstract obstructs every layer over the L and leaves the notch
+free, so the top can place and route there. The platform has no OVERLAP
+layer, so the obstructions alone give the outline.
 
 ================= =========================================================
 edge              pins

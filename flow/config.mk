@@ -45,8 +45,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # Floorplan
 # The die is the L itself, a polygon, rather than a rectangle with the notch blocked. OpenROAD carries
-# the polygon through rows, taps, the grid, placement and routing, and the abstract then shows the notch
-# as an obstruction over every layer, which is what the chip's floorplan needs.
+# the polygon through rows, taps, the grid, placement and routing.
 # Size: the outline fixed at RTL freeze, from the routed cells (15,218 um2) and macros (10,393 um2) at
 # 52% of the L's core, with the bounding box kept at 250:190 and the notch at 40% x 45%. The core is
 # inset 1.08 um, on the site grid (0.054 x 0.27 um), and holds 49,263 um2.

@@ -13,6 +13,52 @@ if {$step eq "views"} {
     puts "venc hand-off: abstract, netlist and parasitics"
     write_abstract_lef -bloat_occupied_layers $out/venc.lef
 
+    # Cut the notch out of every obstruction
+    # The abstract writer obstructs the whole bounding box, notch included, where the top places the
+    # ISP statistics block. The kit has no OVERLAP layer, so the L is given by its obstructions alone.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {double([$die xMax]) / $dbu}]
+    set height [expr {double([$die yMax]) / $dbu}]
+    set notch_x 0.0
+    set notch_y 0.0
+    set points [[$block getDieAreaPolygon] getPoints]
+    for {set i 0} {$i < [$points size]} {incr i} {
+        set x [expr {double([[$points get $i] getX]) / $dbu}]
+        set y [expr {double([[$points get $i] getY]) / $dbu}]
+        if {$y == $height && $x > $notch_x && $x < $width} {
+            set notch_x $x
+        }
+        if {$x == $width && $y > $notch_y && $y < $height} {
+            set notch_y $y
+        }
+    }
+    if {$notch_x == 0.0 || $notch_y == 0.0} {
+        error "the die has no notch at the upper right"
+    }
+    set handle [open $out/venc.lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set count 0
+    set cut {}
+    foreach line $lines {
+        if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1] &&
+                $x0 == 0 && $y0 == 0 && abs($x1 - $width) < 1e-6 && abs($y1 - $height) < 1e-6} {
+            lappend cut "${indent}RECT 0 0 $width $notch_y ;" "${indent}RECT 0 $notch_y $notch_x $height ;"
+            incr count
+        } else {
+            lappend cut $line
+        }
+    }
+    if {$count == 0} {
+        error "no obstruction over the whole die in the abstract"
+    }
+    set handle [open $out/venc.lef w]
+    puts -nonewline $handle [join $cut "\n"]
+    close $handle
+    puts "venc hand-off: notch cut out of $count obstructions"
+
     # Leave out fill, decap and taps, which carry no signal
     set physical {}
     foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
