@@ -83,6 +83,7 @@ source $::env(VENC_FLOW_DIR)/scan_order.tcl
 set ::clock_tree_built 1
 read_sdc $::env(VENC_SDC)
 estimate_parasitics -placement
+set ::venc_slew_parasitics placement
 source $::env(VENC_FLOW_DIR)/clock_slew.tcl
 puts "venc clock tree, before repair:"
 report_wns -max -digits 1

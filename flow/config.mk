@@ -90,6 +90,10 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(VENC_FLOW_DIR)/grt_pre.tcl
+# Setup slack on the worst path came out 17 ps worse after extraction than on the global routes in
+# run 9, so repair on global routes aims 20 ps above zero.
+export VENC_GRT_SETUP_MARGIN = 20
 export PRE_DETAIL_ROUTE_TCL = $(VENC_FLOW_DIR)/route_pre.tcl
 # The technology LEF has no antenna rules and the platform no diode, yet the antenna repair and
 # check after global routing ran for over twenty minutes at this size. Skip both, and the repair after

@@ -35,8 +35,14 @@ cts: platform
 	$(ORFS) do-cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
+# The flow's repair at global route times the functional mode only, and the tree's clock pin slew was
+# last estimated on placement wires, so each mode gets a repair session on the global routes.
 grt: platform
 	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_1_1_shift_repair \
+		VENC_REPAIR_MODE=shift
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_1_2_func_repair \
+		VENC_REPAIR_MODE=func
 
 route: platform
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -53,22 +59,15 @@ flow-gds:
 	$(MAKE) cts
 	$(MAKE) grt
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) gds
 
-# Repair the last timing and slew misses on the routed database, in a variant of its own, then
-# write its final database and GDS
-ECO_RESULTS := $(FLOW_WORK)/results/asap7_m7/venc/eco
-ECO_LOGS := $(FLOW_WORK)/logs/asap7_m7/venc/eco
-
+# Repair the last timing and slew misses on the routed and filled database, then route again
+# The ECO reads the routing stage's last database and writes the one that the final stage reads, so
+# it can run again on the same routing.
 eco: platform
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7_m7/venc/eco
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_LOGS)/5_4_eco.log
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		VENC_ECO_START=$(FLOW_RESULTS)
-	test -f $(ECO_RESULTS)/5_route.odb
-	$(MAKE) final gds FLOW_VARIANT=eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Hand-off views for integration: GDS, abstract, netlist, parasitics, timing views, constraints and
 # the technology script
