@@ -3,35 +3,45 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
-read_db $::env(VENC_ECO_START)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Take out decap and fill, so that new and resized cells find room
-set spacers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        incr spacers
-    }
-}
-remove_fillers
-puts "venc eco: $spacers decap and fill cells taken out"
-
-# Time against the built tree with the extracted wires
-set ::clock_tree_built 1
-read_sdc $::env(VENC_SDC)
+# Extract the routed wires
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_start.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_start.spef
+
+# Read a mode against the built tree with the extracted wires
+# The other mode's exceptions and case analysis are taken out first, since they name the same clocks
+# and ports and would otherwise stay. Clocks, delays and derates are replaced by the new file.
+proc read_mode {mode} {
+    if {[llength [all_clocks]] > 0} {
+        foreach from [list [all_clocks] [get_ports {core_rst_n fabric_rst_n}]] {
+            unset_path_exceptions -setup -hold -from $from
+        }
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    set ::clock_tree_built 1
+    read_sdc [dict get [list func $::env(VENC_SDC) shift $::env(VENC_SHIFT_SDC)] $mode]
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_start.spef
+    }
 }
-puts "venc eco, routed database before repair:"
-report_wns -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -violators
+
+proc report_mode {mode title} {
+    puts "venc eco, $mode mode, $title:"
+    report_wns -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
 
 # Record each net's pins and each cell's master and place
 proc net_pins {net} {
@@ -47,39 +57,83 @@ proc net_pins {net} {
 
 set pins_before [dict create]
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
     }
-    dict set pins_before [$net getName] [net_pins $net]
 }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Lock every placed cell, so that legalization moves only what the repair adds or resizes
+# Delay hold endpoints that repair leaves, where setup has room
+proc delay_hold_endpoints {mode floor} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $floor] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin slack_max] <= 60} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name hold_delay_buffer -net_name hold_delay_net
+        incr count
+    }
+    puts "venc eco, $mode mode: $count hold endpoints delayed"
+}
+
+# Repair the functional mode: slew, setup, clock pin slew and hold
+read_mode func
+report_mode func "routed database before repair"
+repair_design -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set ::venc_slew_parasitics extracted
+source $::env(VENC_FLOW_DIR)/clock_slew.tcl
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+delay_hold_endpoints func 0
+report_mode func "after repair"
+
+# Repair hold in shift mode, then setup in the functional mode again, which the shift hold buffers
+# can take below zero where scan hops and functional paths share a net
+read_mode shift
+report_mode shift "before repair"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+delay_hold_endpoints shift 0
+report_mode shift "after repair"
+read_mode func
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+report_mode func "after both repairs"
+
+# Find what the repair added or resized
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] ||
+            [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed_cells $inst
+    }
+}
+puts "venc eco: [llength $changed_cells] cells added or resized"
+if {[llength $changed_cells] == 0} {
+    puts "venc eco: nothing to repair, the routed database stands"
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# Legalize the new and resized cells among locked neighbours
+# Decap and fill come out first, so that the new cells find room, and go back after.
+remove_fillers
+global_route -start_incremental
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
-
-# Repair slew, setup and hold
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Release resized cells, legalize, and unlock again
-set changed_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        lappend changed_cells $inst
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-        lappend changed_cells $inst
-    }
+foreach inst $changed_cells {
+    $inst setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -87,49 +141,41 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 2] ne [$inst getLocation]} {
-        lappend changed_cells $inst
-    }
-}
-puts "venc eco: [llength $changed_cells] cells added, resized or moved"
+check_placement -verbose
 
-# Clear the wires of every net whose pins changed or whose cells changed
-set dirty [dict create]
-foreach inst $changed_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set dirty [$net getName] $net
-        }
-    }
-}
+# Route the changed nets globally
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set dirty $name $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
-dict for {name net} $dirty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "venc eco: [dict size $dirty] nets to route again"
 global_route -end_incremental
-
-# Fill again with the list of the first fill
-# The placer fills a gap that no cell changed with the same cells as before, so decap lands next to
-# routed wires only around the changed cells, whose nets are routed again.
 source $::env(VENC_FLOW_DIR)/route_pre.tcl
 
-# Route the changed nets
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# Route every net again on its guides
+# A detailed route of the changed nets alone, on a routed database read back from disk, stopped on
+# pins without an access point (DRT-1231) that no change had touched. With every signal wire taken
+# out and the guides kept, the router works as in the routing stage.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "venc eco: wires of $cleared nets cleared"
+set route_args {}
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args OR_SEED -or_seed 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    {*}$route_args -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 910 "the ECO left nets unrouted"
 }
@@ -140,11 +186,5 @@ write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
-puts "venc eco, after repair:"
-report_wns -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -violators
-
+report_mode func "routed again"
 write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(VENC_ECO_START)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
