@@ -43,24 +43,7 @@ proc report_mode {mode title} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
-# Record each net's pins and each cell's master and place
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+# Record each cell's master
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -85,9 +68,56 @@ proc delay_hold_endpoints {mode floor} {
     puts "venc eco, $mode mode: $count hold endpoints delayed"
 }
 
-# Repair the functional mode: slew, setup, clock pin slew and hold
+proc slow_clock_pins {} {
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] > 50} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Measure both modes, and leave the routed database as it is where nothing fails
+read_mode shift
+report_mode shift "routed database"
+set shift_hold [worst_slack -min]
 read_mode func
-report_mode func "routed database before repair"
+report_mode func "routed database"
+set func_setup [worst_slack -max]
+set func_hold [worst_slack -min]
+# No fanout limit is set, and the fanout count stops the timer with a segmentation fault
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set slow_clocks [slow_clock_pins]
+puts [format "venc eco: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew and capacitance violations, %d slow clock pins" \
+    $func_setup $func_hold $shift_hold $limits $slow_clocks]
+if {$func_setup >= 0 && $func_hold >= 0 && $shift_hold >= 0 && $limits == 0 && $slow_clocks == 0} {
+    puts "venc eco: nothing fails, the routed database stands"
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# Clear every signal wire, route the block globally again, and follow every change from here
+# With extracted wires, the resizer estimates the nets it changes on global routes. It stopped with
+# a segmentation fault while the global router was not set up, and on routes rebuilt from the
+# routing stage's guides with a net whose route missed 30 of its 31 pins (RSZ-0074). The global
+# router leaves nets that have wires alone, and a detailed route of the changed nets alone, on a
+# routed database read back from disk, stopped on pins without an access point (DRT-1231) that no
+# change had touched, so every net is routed again. The extracted parasitics stay for the timer.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "venc eco: wires of $cleared nets cleared"
+pin_access
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -start_incremental
+read_mode func
+
+# Repair the functional mode: slew, setup, clock pin slew and hold
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 set ::venc_slew_parasitics extracted
@@ -118,7 +148,7 @@ foreach inst [$block getInsts] {
 }
 puts "venc eco: [llength $changed_cells] cells added or resized"
 if {[llength $changed_cells] == 0} {
-    puts "venc eco: nothing to repair, the routed database stands"
+    puts "venc eco: repair changed nothing, the routed database stands with its misses"
     write_db $::env(RESULTS_DIR)/5_route.odb
     exit
 }
@@ -126,7 +156,6 @@ if {[llength $changed_cells] == 0} {
 # Legalize the new and resized cells among locked neighbours
 # Decap and fill come out first, so that the new cells find room, and go back after.
 remove_fillers
-global_route -start_incremental
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -143,34 +172,9 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Route the changed nets globally
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
+# Route the changed nets globally, fill, and route every net in detail
 global_route -end_incremental
 source $::env(VENC_FLOW_DIR)/route_pre.tcl
-
-# Route every net again on its guides
-# A detailed route of the changed nets alone, on a routed database read back from disk, stopped on
-# pins without an access point (DRT-1231) that no change had touched. With every signal wire taken
-# out and the guides kept, the router works as in the routing stage.
-set cleared 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-puts "venc eco: wires of $cleared nets cleared"
 set route_args {}
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args OR_SEED -or_seed 1

@@ -59,13 +59,13 @@ flow-gds:
 	$(MAKE) cts
 	$(MAKE) grt
 	$(MAKE) route
-	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) gds
 
 # Repair the last timing and slew misses on the routed and filled database, then route again
 # The ECO reads the routing stage's last database and writes the one that the final stage reads, so
-# it can run again on the same routing.
+# it can run again on the same routing. It is not yet part of flow-gds, since its repair and route
+# have not run to the end on a routed database.
 eco: platform
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
