@@ -43,6 +43,12 @@ clock tree 9              Fourth pass                        clock tree       -1
 global route 9            Fourth pass                        global route     -6.9 / -0.0075  -0.4      0        --        --
 detailed route 9          Fourth pass                        GDS              -39.7 / -0.28   --        0        0         --
 fourth pass 9             Fourth pass                        GDS, sign-off    -23.7 / -0.108  -4.6      0        0         14,794
+clock tree 10             Fifth pass                         clock tree       -65.6 / -7.86   +7.8      --       --        --
+global route 10 (dropped) Fifth pass                         global route     -13.4 / -0.013  +9.0      0        --        --
+global route 10           Fifth pass                         global route     +13.6 / 0       +5.1      0        --        --
+detailed route 10         Fifth pass                         GDS              +0.5 / 0        --        0        0         --
+fifth pass 10             Fifth pass                         GDS, sign-off    +19.6 / 0       -3.6      0        0         14,909
+ECO 10 (stopped)          Fifth pass                         ECO repair       +0.5 / 0        +0.2      --       --        --
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -51,8 +57,13 @@ routing resources without overflow, as its record says. Global route 1 is
 the run's own figure after repair at global route. The sign-off rows give
 sign-off's own figures: setup at func SS, the worst hold of every mode and
 corner (shift SS up to run 8, shift FF in run 9), DRC beyond the stock
-markers. Runs 8 and 9 are each one ``make signoff`` from a clean checkout;
+markers. Runs 8 and 9 are each one ``make signoff`` from a clean checkout,
+and run 10 is the same stages run one by one in one build folder;
 placement 9 stopped at the scan stitch (FLW-0906), and clock tree 9 gives the
 hold after the shift hold step. Detailed route 7 is the flow's final report. ECO 7
 gives its own placement estimate after repair and the router's marker count
-when it was stopped.
+when it was stopped. Global route 10 gives the fresh session's figures on the
+saved database after both repair sessions; the dropped one had chains of
+clock slew buffers. Clock tree 10's hold is from before the shift step, which
+took shift hold to +10.0 ps. ECO 10 gives its own extraction of the routed
+database, shift hold included, before it stopped.

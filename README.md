@@ -12,25 +12,28 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 
 ![Routed venc](runs/venc_routed.png)
 
-The routed design at four lanes (run 9, fourth pass, commit f7d905f) on the
-frozen outline: tile buffers, echelon and recon SRAMs in the left arm, the
+The routed design at four lanes (run 10, fifth pass) on the frozen
+outline: tile buffers, echelon and recon SRAMs in the left arm, the
 coefficient queues at the west end of the right arm, the notch empty.
 
 ## Status
 
-The design is **not signed off**. Run 9 is one `make signoff` from a clean
-checkout of commit f7d905f: every stage to GDS with no routing or DRC
-violation, then `signoff run signoff/venc.toml` and the project's own
-checks. Sign-off passes routing, DRC, LVS, IR drop, power, electrical
-rules, gate simulation, equivalence, the rtl check, crossings, structure,
-coverage and mutants. Setup misses by 23.7 ps on 9 endpoints (a register
-write into the quantizer shadow registers' clock gate enables), hold by
-3.7 ps in functional mode and by 4.6 ps in shift, both at FF, and clock pin
-slew reaches 111 ps at TT on gated register file leaves. Each miss is in
-`signoff/pending` (runs/fourth_pass.rst). The SRAM macros have typical
-views only, so timing at their pins, power and IR drop are estimates. The ECO stage that is to repair the
-routed database does not route yet (runs/second_pass.rst), so `make signoff`
-leaves it out.
+The design is **not signed off**. Run 10 built every stage to GDS on the
+frozen outline, stage by stage in one build folder rather than as one
+`make signoff`, with the flow of commit c7691f6 from global routing on and
+that of commit deada94 before it (runs/fifth_pass.rst), with no routing or
+DRC violation, and `signoff run signoff/venc.toml` then passed setup in
+every mode and corner (+19.6 ps at func SS), functional hold (+3.1 ps at
+FF), clock pin slew (43.8 ps at TT), routing, DRC, LVS, IR drop, power,
+electrical rules, gate simulation, equivalence, the rtl check, crossings,
+structure, coverage and mutants. One check is open: hold in shift mode
+misses by 3.6 ps at FF on one endpoint, a fabric-to-core path of the
+register bridge. It stands in `signoff/pending` with the placed cell count,
+which is 2.1 times the planned size. The project's own checks pass. The
+SRAM macros have typical views only, so timing at their pins, power and IR
+drop are estimates. The ECO stage that is to repair the last endpoint on
+the routed database has not yet run to the end, so `make signoff` leaves
+it out.
 
 The RTL was frozen at commit 7a77a07 and has changed once since, for the
 setup miss at the settings copies' clock gates; the specification's
@@ -40,26 +43,26 @@ at 52%. Runs 9 and later use that outline.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | -23.7 ps, 9 endpoints, TNS -0.108 ns (**missed**) | sign-off of run 9 (f7d905f) |
-| hold, every corner | 10 ps uncertainty | -3.7 ps in `func`, -4.6 ps in `shift`, both at FF (**missed**) | sign-off of run 9 |
-| fabric clock | 2.5 ns | met | sign-off of run 9 |
-| clock pin slew at TT | 60 ps | 111.0 ps, 36 of 15,222 pins (**missed**) | sign-off of run 9 |
-| data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | sign-off of run 9 |
-| throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4`; 2,793 at `LANES = 2` | sign-off of run 9; `make bench-lanes2` |
-| cells as placed | about 50,000 | 105,483 (**missed**, see below) | sign-off of run 9 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +19.6 ps | sign-off of run 10 (c7691f6) |
+| hold, every corner | 10 ps uncertainty | met in `func` (+3.1 ps at FF); -3.6 ps in `shift` at FF, 1 endpoint (**missed**) | sign-off of run 10 |
+| fabric clock | 2.5 ns | met | sign-off of run 10 |
+| clock pin slew at TT | 60 ps | 43.8 ps | sign-off of run 10 |
+| data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | sign-off of run 10 |
+| throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4`; 2,793 at `LANES = 2` | sign-off of run 10; `make bench-lanes2` |
+| cells as placed | about 50,000 | 106,889 (**missed**, see below) | `make check-final` on run 10 |
 | SRAMs | nine | seven 256x128, two 128x64 two-ports | |
-| SLVT share | at most 28% of cells | 0% | `make check-final` on run 9 |
-| starting utilization of the L | 52% | 49.8% at placement, 51.1% routed, on the frozen outline | run 9 |
+| SLVT share | at most 28% of cells | 0% | `make check-final` on run 10 |
+| starting utilization of the L | 52% | 49.8% at placement, 51.4% routed, on the frozen outline | run 10 |
 | reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two (RTL assertion, every run) | `make bench`, `make bench-lanes2` |
-| layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | `make gds-layers` and `make check-final` on run 9 |
-| static IR drop | 3% per rail | 1.48% (10.4 mV) at the workload's 93.2 mW, an estimate | sign-off of run 9 |
-| DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | sign-off of run 9 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off of run 9 |
-| coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | sign-off of run 9 |
-| scan chains | eight, balanced within 5% | eight of 1,902 or 1,903 flops, every bit shifted through | `make scan-shift` on run 9 |
-| no unknown control output after reset | none | none in 794 core and 300 fabric cycles | `make four-state` on run 9 |
+| layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | `make gds-layers` and `make check-final` on run 10 |
+| static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at the workload's 93.2 mW, an estimate | sign-off of run 10 |
+| DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | sign-off of run 10 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off of run 10 |
+| coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | sign-off of run 10 |
+| scan chains | eight, balanced within 5% | eight of 1,902 or 1,903 flops, every bit shifted through | `make scan-shift` on run 10 |
+| no unknown control output after reset | none | none in 794 core and 300 fabric cycles | `make four-state` on run 10 |
 
-Cell count: the design is 2.2 times the planned size. The predictor alone is
+Cell count: the design is 2.1 times the planned size. The predictor alone is
 about 27,000 cells, because one quad a cycle needs eight 4-tap filter
 outputs a cycle and a window that holds the current and the next block; the
 register file with its per-pair settings is about 10,000. `LANES = 4` is
@@ -80,8 +83,8 @@ installed with the flow.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-lanes2` | the workload run on a `LANES = 2` copy of the design |
 | `make platform` | writes the seven-metal platform under `build/platform/` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results |
-| `make eco` | repairs the routed database with extracted parasitics in a variant of its own (does not route yet, see `runs/second_pass.rst`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results; `grt` ends with a repair session for each mode on the global routes |
+| `make eco` | times both modes on the routed database with extracted parasitics; where anything fails, repairs slew, setup, clock pin slew and hold, then routes every net again; not yet part of `make signoff`, since it has not run to the end (runs/fifth_pass.rst) |
 | `make signoff` | every stage to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | the views for chip integration from the final database: GDS, abstract LEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), both SDC files and the platform script, under `build/flow/handoff/` |
 | `make flow-counts` | synthesis at both lane counts |
