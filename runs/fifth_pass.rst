@@ -120,6 +120,13 @@ reaches the bridge register 84 ps after the fabric tree reaches the AHB
 register. The shift session on global routes left this path at +10.0 ps,
 and the flow's own extraction of the routed database at +0.2 ps.
 
+With the pending list brought up to these misses, ``signoff run
+signoff/venc.toml --record`` on the same database gave::
+
+    SIGNOFF OPEN venc (not signed off): 27 passed; open: slack
+
+and wrote ``runs/signoff.csv``.
+
 The own checks passed on the same database: all eight chains shift
 (1,902 or 1,903 flops), the four-state simulation (794 core and 300 fabric
 cycles), no shape above M7, and the floorplan check at 51.4% of the L's

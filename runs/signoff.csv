@@ -1,15 +1,15 @@
 name,figure,value
 venc,bench_tile_cycles,1429
-venc,cell_area_um2,14793.5
+venc,cell_area_um2,14908.7
 venc,core_area_um2,60311.9
 venc,die_area_um2,61387.6
 venc,excepted_endpoints,4679
 venc,exceptions,13
-venc,hold_slack_ns,-0.004607
+venc,hold_slack_ns,-0.003572
 venc,max_delays_ns,15.386
 venc,period_ns,0.943
-venc,power_mw,93.2074
-venc,setup_slack_ns,-0.023672
+venc,power_mw,93.2054
+venc,setup_slack_ns,0.019612
 venc,synth_cells,98106
 venc,timed_endpoints,63147
-venc,wire_length_um,653606
+venc,wire_length_um,655659
