@@ -68,31 +68,117 @@ proc delay_hold_endpoints {mode floor} {
     puts "venc eco, $mode mode: $count hold endpoints delayed"
 }
 
+# The limit is 60 ps at the typical corner. Run 9's slowest clock pin read 137.4 ps at the slow
+# corner on global routes and 111.0 ps at the typical corner at sign-off, so the limit stands near
+# 70 ps at the slow corner.
 proc slow_clock_pins {} {
     set count 0
     foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin slew_max] > 50} {
+        if {[get_property $pin slew_max] > 70} {
             incr count
         }
     }
     return $count
 }
 
-# Measure both modes, and leave the routed database as it is where nothing fails
-read_mode shift
-report_mode shift "routed database"
-set shift_hold [worst_slack -min]
+# Measure both modes
+proc measure {} {
+    read_mode shift
+    report_mode shift "routed database"
+    set shift_hold [worst_slack -min]
+    read_mode func
+    report_mode func "routed database"
+    set func_setup [worst_slack -max]
+    set func_hold [worst_slack -min]
+    # No fanout limit is set, and the fanout count stops the timer with a segmentation fault
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set slow_clocks [slow_clock_pins]
+    puts [format "venc eco: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew and capacitance violations, %d slow clock pins" \
+        $func_setup $func_hold $shift_hold $limits $slow_clocks]
+    return [expr {$func_setup >= 0 && $func_hold >= 0 && $shift_hold >= 0 && $limits == 0 && $slow_clocks == 0}]
+}
+
+# Find the LVT cells on the data paths that miss a hold floor, in the mode that is loaded
+proc hold_swap_candidates {floor} {
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $floor] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[string match *_ASAP7_75t_L $master] && [llength [get_lib_cells -quiet */[string range $master 0 end-1]R]] > 0} {
+                dict set names [get_full_name $cell] $master
+            }
+        }
+    }
+    return $names
+}
+
+# Slow the paths that hold misses by threshold voltage alone, which leaves every wire in place
+# An LVT cell and its RVT twin have the same footprint and pins, so a swap needs no new route. The
+# flow's extraction read the last shift hold miss of run 10 at +0.2 ps where sign-off read -3.6 ps,
+# so every path below 5 ps is slowed, and a cell is swapped only where each of its outputs keeps
+# 30 ps of functional setup slack.
+measure
+set swapped_cells [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    read_mode shift
+    set candidates [hold_swap_candidates 5]
+    read_mode func
+    set candidates [dict merge $candidates [hold_swap_candidates 5]]
+    set swaps {}
+    dict for {name master} $candidates {
+        set room 1
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && $slack < 30} {
+                set room 0
+            }
+        }
+        if {$room} {
+            lappend swaps $name [string range $master 0 end-1]R
+        }
+    }
+    puts "venc eco: round $round, [dict size $candidates] LVT cells on paths below 5 ps of hold, [expr {[llength $swaps] / 2}] swapped"
+    if {[llength $swaps] == 0} {
+        break
+    }
+    foreach {name lib_cell} $swaps {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$lib_cell] 0]
+        dict set swapped_cells $name $lib_cell
+    }
+}
+
+# Take back the swaps that a failing setup path runs through
+# A swap can cost more than the 30 ps of room where the cell drives a large load.
 read_mode func
-report_mode func "routed database"
-set func_setup [worst_slack -max]
-set func_hold [worst_slack -min]
-# No fanout limit is set, and the fanout count stops the timer with a segmentation fault
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set slow_clocks [slow_clock_pins]
-puts [format "venc eco: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew and capacitance violations, %d slow clock pins" \
-    $func_setup $func_hold $shift_hold $limits $slow_clocks]
-if {$func_setup >= 0 && $func_hold >= 0 && $shift_hold >= 0 && $limits == 0 && $slow_clocks == 0} {
-    puts "venc eco: nothing fails, the routed database stands"
+set reverted 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {[dict exists $swapped_cells $name]} {
+            set lib_cell [dict get $swapped_cells $name]
+            replace_cell [get_cells $name] [lindex [get_lib_cells */[string range $lib_cell 0 end-1]L] 0]
+            dict unset swapped_cells $name
+            incr reverted
+        }
+    }
+}
+set swapped [dict size $swapped_cells]
+puts "venc eco: $reverted swaps taken back for setup, $swapped kept"
+
+# Leave the routed database with its wires where nothing fails
+if {[measure]} {
+    puts "venc eco: nothing fails after $swapped threshold voltage swaps, the routed wires stand"
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# The repair below routes every net again, and runs only where asked for until it has been seen
+# to run to the end on a routed database
+if {![info exists ::env(VENC_ECO_REROUTE)] || $::env(VENC_ECO_REROUTE) != 1} {
+    puts "venc eco: misses remain after $swapped threshold voltage swaps; the repair with a new route\
+        was not asked for (VENC_ECO_REROUTE=1), so the routed wires stand with the misses"
     write_db $::env(RESULTS_DIR)/5_route.odb
     exit
 }

@@ -62,10 +62,11 @@ flow-gds:
 	$(MAKE) final
 	$(MAKE) gds
 
-# Repair the last timing and slew misses on the routed and filled database, then route again
+# Repair the last timing misses on the routed and filled database
 # The ECO reads the routing stage's last database and writes the one that the final stage reads, so
-# it can run again on the same routing. It is not yet part of flow-gds, since its repair and route
-# have not run to the end on a routed database.
+# it can run again on the same routing. Its repair with a new route runs only with VENC_ECO_REROUTE=1.
+# It is not yet part of flow-gds: on run 10 its threshold voltage swaps met hold in both modes, but
+# the GDS written after them lacked 14 M2 shapes of the database.
 eco: platform
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 

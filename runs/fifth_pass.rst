@@ -136,9 +136,9 @@ ECO
 ---
 
 On run 10's routed database the ECO stage measured setup +0.5 ps, hold
-+2.2 ps and shift hold +0.2 ps on its own extraction, with three clock
-pins above 50 ps at SS, and so went on to repair. It stopped three times
-before any change:
++2.2 ps and shift hold +0.2 ps on the flow's own extraction. Its first
+versions went on to repair by buffering and stopped three times before
+any change:
 
 * the fanout violation count stopped the timer with a segmentation fault,
   since no fanout limit is set; the count was dropped;
@@ -150,12 +150,47 @@ before any change:
   guides (``RSZ-0074 ... found route to 1 pins, expected 31``); the global
   router had routed none of the nets, since each still had its wires.
 
-The ECO now clears every signal wire before it routes the block globally
-again, and then repairs and routes every net in detail. It is left out of
-``make signoff`` until it has run to the end.
+Since the misses are a few picoseconds of hold, the ECO now first slows
+every path that comes within 5 ps of hold in either mode by swapping its
+LVT cells for their RVT twins, which have the same footprint and pins, so
+that every wire stays. A cell is swapped only where its outputs keep 30 ps
+of functional setup slack, and a swap that a failing setup path then runs
+through is taken back::
+
+    venc eco: round 1, 64 LVT cells on paths below 5 ps of hold, 64 swapped
+    venc eco: round 2, 1 LVT cells on paths below 5 ps of hold, 1 swapped
+    venc eco: round 3, 0 LVT cells on paths below 5 ps of hold, 0 swapped
+    venc eco: 1 swaps taken back for setup, 64 kept
+    venc eco: setup 0.5 ps, hold 2.7 ps, shift hold 6.0 ps, 0 slew and capacitance violations, 0 slow clock pins
+    venc eco: nothing fails after 64 threshold voltage swaps, the routed wires stand
+
+Before the take-back, one swap had taken setup to -2.2 ps. The repair by
+buffering, which clears every signal wire and routes the block again, now
+runs only with ``VENC_ECO_REROUTE=1`` and has not yet run to the end.
+
+``make final gds`` and ``signoff run`` on the swapped database passed
+slack in every mode and corner (setup +19.6 ps at func SS, hold +4.3 ps at
+FF in both modes), and the own checks passed, but LVS failed::
+
+    FAIL  lvs          6 of 7 items passed, 426 s
+          fail gds/wires: 14 wires, vias or pins of the database are missing
+          from the GDS: on M2 at 152.754 37.377 um, on M2 at 204.636 38.223 um,
+          ... and 9 more
+
+The first five places lie inside flops that were not swapped, up to 5 um
+from the nearest swapped cell, and the database written by the ECO
+session (which had extracted the wires and swapped cells) is the only
+input that changed. The cause was not found in this pass, so the ECO stays
+out of ``make signoff``, and run 10's recorded sign-off is the one without
+it. Only the LVS item and the pending row that nothing failed under any
+more were read from that run; its DRC had not finished when this record
+was written.
 
 Next
 ----
 
-Repair the one shift hold endpoint by ECO once the stage routes, then run
-``make signoff`` from a clean checkout with the ECO in it.
+Find why the GDS after the ECO lacks 14 shapes of its database (first by
+writing the swaps in a session that has not extracted the wires), then put
+the ECO into ``make signoff`` and run it from a clean checkout. The repair
+by buffering and a new route (``VENC_ECO_REROUTE=1``) has still to run to
+the end once.

@@ -31,9 +31,12 @@ misses by 3.6 ps at FF on one endpoint, a fabric-to-core path of the
 register bridge. It stands in `signoff/pending` with the placed cell count,
 which is 2.1 times the planned size. The project's own checks pass. The
 SRAM macros have typical views only, so timing at their pins, power and IR
-drop are estimates. The ECO stage that is to repair the last endpoint on
-the routed database has not yet run to the end, so `make signoff` leaves
-it out.
+drop are estimates. On the same routed database the ECO stage (`make eco`)
+met hold in both modes (+4.3 ps at FF) by swapping 64 LVT cells for their
+RVT twins without new wires, and sign-off then passed slack, but its LVS
+check found 14 M2 shapes of the database missing from the GDS written
+after the swaps. The cause is not yet found, so `make signoff` leaves the
+ECO out and the figures below are those without it.
 
 The RTL was frozen at commit 7a77a07 and has changed once since, for the
 setup miss at the settings copies' clock gates; the specification's
@@ -84,7 +87,7 @@ installed with the flow.
 | `make bench-lanes2` | the workload run on a `LANES = 2` copy of the design |
 | `make platform` | writes the seven-metal platform under `build/platform/` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results; `grt` ends with a repair session for each mode on the global routes |
-| `make eco` | times both modes on the routed database with extracted parasitics; where anything fails, repairs slew, setup, clock pin slew and hold, then routes every net again; not yet part of `make signoff`, since it has not run to the end (runs/fifth_pass.rst) |
+| `make eco` | times both modes on the routed database with extracted parasitics and slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end; not yet part of `make signoff` (runs/fifth_pass.rst) |
 | `make signoff` | every stage to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | the views for chip integration from the final database: GDS, abstract LEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), both SDC files and the platform script, under `build/flow/handoff/` |
 | `make flow-counts` | synthesis at both lane counts |
