@@ -66,7 +66,7 @@ flow-gds:
 # The ECO reads the routing stage's last database and writes the one that the final stage reads, so
 # it can run again on the same routing. Its repair with a new route runs only with VENC_ECO_REROUTE=1.
 # It is not yet part of flow-gds: on run 10 its threshold voltage swaps met hold in both modes, but
-# the GDS written after them lacked 14 M2 shapes of the database.
+# the database that it wrote broke routing and DRC rules that the routing stage's database meets.
 eco: platform
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 

@@ -170,27 +170,31 @@ runs only with ``VENC_ECO_REROUTE=1`` and has not yet run to the end.
 
 ``make final gds`` and ``signoff run`` on the swapped database passed
 slack in every mode and corner (setup +19.6 ps at func SS, hold +4.3 ps at
-FF in both modes), and the own checks passed, but LVS failed::
+FF in both modes), and the own checks passed, but the layout was no longer
+the routing stage's::
 
+    FAIL  routing      6 of 15 items passed, 1402 s
+          fail rules/Corner_Spacing/M2: 45 ...  M3: 57 ...  M4: 62 ...  M5: 13 ...
+    FAIL  drc          2 of 8 items passed, 1412 s
+          fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS
+          fail rule/V1.M2.EN.2: 38218 of 'enclosure of V1 by M2 on one side : 5nm'
     FAIL  lvs          6 of 7 items passed, 426 s
-          fail gds/wires: 14 wires, vias or pins of the database are missing
-          from the GDS: on M2 at 152.754 37.377 um, on M2 at 204.636 38.223 um,
-          ... and 9 more
+    SIGNOFF FAIL venc (not signed off): 25 passed; failed: routing, drc, lvs, slack
 
-The first five places lie inside flops that were not swapped, up to 5 um
-from the nearest swapped cell, and the database written by the ECO
-session (which had extracted the wires and swapped cells) is the only
-input that changed. The cause was not found in this pass, so the ECO stays
-out of ``make signoff``, and run 10's recorded sign-off is the one without
-it. Only the LVS item and the pending row that nothing failed under any
-more were read from that run; its DRC had not finished when this record
-was written.
+The violations lie all over the block, far from the 64 swapped cells, so
+the database that the ECO session wrote after extracting the wires and
+swapping cells differs from the one it read in more than the swaps. The
+cause was not found in this pass, so the ECO stays out of ``make
+signoff``, and run 10's recorded sign-off is the one without it. The
+failing slack item of that run is only the pending row that nothing
+failed under any more.
 
 Next
 ----
 
-Find why the GDS after the ECO lacks 14 shapes of its database (first by
-writing the swaps in a session that has not extracted the wires), then put
-the ECO into ``make signoff`` and run it from a clean checkout. The repair
+Find why the database that the ECO writes breaks routing rules that the
+routing stage's database meets (first by writing the swaps in a session
+that has not extracted the wires), then put the ECO into ``make signoff``
+and run it from a clean checkout. The repair
 by buffering and a new route (``VENC_ECO_REROUTE=1``) has still to run to
 the end once.

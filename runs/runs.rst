@@ -49,7 +49,7 @@ global route 10           Fifth pass                         global route     +1
 detailed route 10         Fifth pass                         GDS              +0.5 / 0        --        0        0         --
 fifth pass 10             Fifth pass                         GDS, sign-off    +19.6 / 0       -3.6      0        0         14,909
 ECO 10 (stopped)          Fifth pass                         ECO repair       +0.5 / 0        +0.2      --       --        --
-ECO 10, swaps (LVS fail)  Fifth pass                         GDS, sign-off    +19.6 / 0       +4.3      --       --        --
+ECO 10, swaps (failed)    Fifth pass                         GDS, sign-off    +19.6 / 0       +4.3      --       38,218+   --
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -68,5 +68,6 @@ saved database after both repair sessions; the dropped one had chains of
 clock slew buffers. Clock tree 10's hold is from before the shift step, which
 took shift hold to +10.0 ps. ECO 10 gives its own extraction of the routed
 database, shift hold included, before it stopped. ECO 10 with swaps gives
-sign-off's slack after 64 threshold voltage swaps; that run's LVS failed on
-14 shapes missing from the GDS, and its DRC was not read.
+sign-off's slack after 64 threshold voltage swaps; that run failed routing,
+DRC and LVS on a layout that no longer matched the routing stage's, and its
+DRC figure counts the V1 enclosure markers alone.

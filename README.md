@@ -33,10 +33,11 @@ which is 2.1 times the planned size. The project's own checks pass. The
 SRAM macros have typical views only, so timing at their pins, power and IR
 drop are estimates. On the same routed database the ECO stage (`make eco`)
 met hold in both modes (+4.3 ps at FF) by swapping 64 LVT cells for their
-RVT twins without new wires, and sign-off then passed slack, but its LVS
-check found 14 M2 shapes of the database missing from the GDS written
-after the swaps. The cause is not yet found, so `make signoff` leaves the
-ECO out and the figures below are those without it.
+RVT twins without new wires, and sign-off then passed slack, but the
+database that the ECO wrote broke routing and DRC rules all over the block
+(38,218 V1 enclosure markers among them) and 14 of its M2 shapes were
+missing from the GDS. The cause is not yet found, so `make signoff` leaves
+the ECO out and the figures below are those without it.
 
 The RTL was frozen at commit 7a77a07 and has changed once since, for the
 setup miss at the settings copies' clock gates; the specification's
