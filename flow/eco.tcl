@@ -167,10 +167,21 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max
 set swapped [dict size $swapped_cells]
 puts "venc eco: $reverted swaps taken back for setup, $swapped kept"
 
-# Leave the routed database with its wires where nothing fails
+# Write the swaps for a session of their own, which applies them to the routed database
+# A database written from this session, which has extracted the wires, broke routing rules all over
+# the block on run 10.
+proc write_swaps {swapped_cells} {
+    set handle [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+    dict for {name lib_cell} $swapped_cells {
+        puts $handle [list [[sta::sta_to_db_inst [get_cells $name]] getName] $lib_cell]
+    }
+    close $handle
+}
+
+# Keep the routed wires where nothing fails
 if {[measure]} {
     puts "venc eco: nothing fails after $swapped threshold voltage swaps, the routed wires stand"
-    write_db $::env(RESULTS_DIR)/5_route.odb
+    write_swaps $swapped_cells
     exit
 }
 
@@ -179,7 +190,7 @@ if {[measure]} {
 if {![info exists ::env(VENC_ECO_REROUTE)] || $::env(VENC_ECO_REROUTE) != 1} {
     puts "venc eco: misses remain after $swapped threshold voltage swaps; the repair with a new route\
         was not asked for (VENC_ECO_REROUTE=1), so the routed wires stand with the misses"
-    write_db $::env(RESULTS_DIR)/5_route.odb
+    write_swaps $swapped_cells
     exit
 }
 

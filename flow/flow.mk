@@ -59,16 +59,20 @@ flow-gds:
 	$(MAKE) cts
 	$(MAKE) grt
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) gds
 
 # Repair the last timing misses on the routed and filled database
 # The ECO reads the routing stage's last database and writes the one that the final stage reads, so
 # it can run again on the same routing. Its repair with a new route runs only with VENC_ECO_REROUTE=1.
-# It is not yet part of flow-gds: on run 10 its threshold voltage swaps met hold in both modes, but
-# the database that it wrote broke routing and DRC rules that the routing stage's database meets.
+# The swaps go into the routed database in a session of their own, since a database written from
+# the session that extracts the wires broke routing and DRC rules on run 10.
 eco: platform
+	rm -f $(FLOW_RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(if $(filter 1,$(VENC_ECO_REROUTE)),,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_apply)
 
 # Hand-off views for integration: GDS, abstract, netlist, parasitics, timing views, constraints and
 # the technology script

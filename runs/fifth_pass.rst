@@ -189,12 +189,33 @@ signoff``, and run 10's recorded sign-off is the one without it. The
 failing slack item of that run is only the pending row that nothing
 failed under any more.
 
+Swaps in a session of their own
+-------------------------------
+
+The same 64 swaps were then written into the routing stage's database by a
+session that only reads the database, swaps the masters and writes it,
+followed by ``make final gds``. The ECO stage now works so: its timing
+session writes the swaps to a list, and a second session applies them.
+The cell masters and places that ``make eco`` then wrote equal those of
+this database, all 267,249 instances. On it, ``signoff run`` from a second
+checkout (where the lock item is not applicable) gave::
+
+    PASS  slack        36 of 36 items passed, 332 s
+    PASS  lvs          7 of 7 items passed, 356 s
+    PASS  routing      7 of 7 items passed, 766 s
+    PASS  drc          3 of 3 items passed, 1117 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS venc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +19.6 ps and hold +4.3 ps, and the shift, GDS layer and
+floorplan checks passed on it. The four-state simulation runs on the RTL
+and passed above. The pending row for shift hold was taken out.
+
 Next
 ----
 
-Find why the database that the ECO writes breaks routing rules that the
-routing stage's database meets (first by writing the swaps in a session
-that has not extracted the wires), then put the ECO into ``make signoff``
-and run it from a clean checkout. The repair
+Run ``make signoff`` from a clean checkout at this commit, with the ECO in
+it, for the sign-off that the project's rule asks for. Find why a database
+written from the timing session breaks routing rules. The repair
 by buffering and a new route (``VENC_ECO_REROUTE=1``) has still to run to
 the end once.

@@ -50,6 +50,7 @@ detailed route 10         Fifth pass                         GDS              +0
 fifth pass 10             Fifth pass                         GDS, sign-off    +19.6 / 0       -3.6      0        0         14,909
 ECO 10 (stopped)          Fifth pass                         ECO repair       +0.5 / 0        +0.2      --       --        --
 ECO 10, swaps (failed)    Fifth pass                         GDS, sign-off    +19.6 / 0       +4.3      --       38,218+   --
+ECO 10, swaps applied     Fifth pass                         GDS, sign-off    +19.6 / 0       +4.3      --       0         14,909
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -70,4 +71,5 @@ took shift hold to +10.0 ps. ECO 10 gives its own extraction of the routed
 database, shift hold included, before it stopped. ECO 10 with swaps gives
 sign-off's slack after 64 threshold voltage swaps; that run failed routing,
 DRC and LVS on a layout that no longer matched the routing stage's, and its
-DRC figure counts the V1 enclosure markers alone.
+DRC figure counts the V1 enclosure markers alone. ECO 10 with swaps applied
+in a session of their own gave SIGNOFF PASS.

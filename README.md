@@ -18,26 +18,24 @@ coefficient queues at the west end of the right arm, the notch empty.
 
 ## Status
 
-The design is **not signed off**. Run 10 built every stage to GDS on the
-frozen outline, stage by stage in one build folder rather than as one
-`make signoff`, with the flow of commit c7691f6 from global routing on and
-that of commit deada94 before it (runs/fifth_pass.rst), with no routing or
-DRC violation, and `signoff run signoff/venc.toml` then passed setup in
-every mode and corner (+19.6 ps at func SS), functional hold (+3.1 ps at
-FF), clock pin slew (43.8 ps at TT), routing, DRC, LVS, IR drop, power,
-electrical rules, gate simulation, equivalence, the rtl check, crossings,
-structure, coverage and mutants. One check is open: hold in shift mode
-misses by 3.6 ps at FF on one endpoint, a fabric-to-core path of the
-register bridge. It stands in `signoff/pending` with the placed cell count,
-which is 2.1 times the planned size. The project's own checks pass. The
-SRAM macros have typical views only, so timing at their pins, power and IR
-drop are estimates. On the same routed database the ECO stage (`make eco`)
-met hold in both modes (+4.3 ps at FF) by swapping 64 LVT cells for their
-RVT twins without new wires, and sign-off then passed slack, but the
-database that the ECO wrote broke routing and DRC rules all over the block
-(38,218 V1 enclosure markers among them) and 14 of its M2 shapes were
-missing from the GDS. The cause is not yet found, so `make signoff` leaves
-the ECO out and the figures below are those without it.
+The design is **not yet signed off** by the project's rule, which asks
+for SIGNOFF PASS from one `make signoff` on a clean checkout. Run 10 built
+every stage to GDS on the frozen outline, stage by stage in one build
+folder, with the flow of commit c7691f6 from global routing on and that of
+commit deada94 before it, then the ECO stage's 64 threshold voltage swaps
+(LVT cells for their RVT twins, no new wires) applied in a session of their
+own as the ECO stage of the current commit does (runs/fifth_pass.rst).
+`signoff run signoff/venc.toml` on that database gave **SIGNOFF PASS**:
+setup +19.6 ps at func SS, hold +4.3 ps at FF in both modes, clock pin
+slew 43.8 ps at TT, and routing, DRC, LVS, IR drop, power, electrical
+rules, gate simulation, equivalence, the rtl check, crossings, structure,
+coverage and mutants all pass. That run was made from a second checkout,
+where the lock item was not applicable; the lock item passed in the main
+checkout's sign-off of the same run before the ECO. The project's own
+checks pass. The placed cell count, 2.1 times the planned size, stands in
+`signoff/pending`. The SRAM macros have typical views only, so timing at
+their pins, power and IR drop are estimates. `make signoff` at this commit
+has not yet been run from a clean checkout.
 
 The RTL was frozen at commit 7a77a07 and has changed once since, for the
 setup miss at the settings copies' clock gates; the specification's
@@ -48,7 +46,7 @@ at 52%. Runs 9 and later use that outline.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +19.6 ps | sign-off of run 10 (c7691f6) |
-| hold, every corner | 10 ps uncertainty | met in `func` (+3.1 ps at FF); -3.6 ps in `shift` at FF, 1 endpoint (**missed**) | sign-off of run 10 |
+| hold, every corner | 10 ps uncertainty | met, +4.3 ps at FF in both modes (without the ECO: -3.6 ps in `shift`, 1 endpoint) | sign-off of run 10 with the ECO |
 | fabric clock | 2.5 ns | met | sign-off of run 10 |
 | clock pin slew at TT | 60 ps | 43.8 ps | sign-off of run 10 |
 | data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | sign-off of run 10 |
@@ -87,9 +85,9 @@ installed with the flow.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-lanes2` | the workload run on a `LANES = 2` copy of the design |
 | `make platform` | writes the seven-metal platform under `build/platform/` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results; `grt` ends with a repair session for each mode on the global routes |
-| `make eco` | times both modes on the routed database with extracted parasitics and slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end; not yet part of `make signoff` (runs/fifth_pass.rst) |
-| `make signoff` | every stage to GDS, then `signoff run` and the project's own checks |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results; `grt` ends with a repair session for each mode on the global routes |
+| `make eco` | times both modes on the routed database with extracted parasitics and slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins, applied in a session of their own, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end (runs/fifth_pass.rst) |
+| `make signoff` | every stage to GDS, the ECO included, then `signoff run` and the project's own checks |
 | `make handoff` | the views for chip integration from the final database: GDS, abstract LEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), both SDC files and the platform script, under `build/flow/handoff/` |
 | `make flow-counts` | synthesis at both lane counts |
 | `make flow-ci` | the flow through global placement with its checks |
