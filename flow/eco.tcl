@@ -246,7 +246,7 @@ foreach inst [$block getInsts] {
 puts "venc eco: [llength $changed_cells] cells added or resized"
 if {[llength $changed_cells] == 0} {
     puts "venc eco: repair changed nothing, the routed database stands with its misses"
-    write_db $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
     exit
 }
 
@@ -281,6 +281,9 @@ if {![design_is_routed]} {
     utl::error FLW 910 "the ECO left nets unrouted"
 }
 
+# Write the database before extraction, which rewrites every wire and drops the router's patches
+write_db $::env(RESULTS_DIR)/5_route.odb
+
 # Report with the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
@@ -288,4 +291,3 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 report_mode func "routed again"
-write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,8 +1,8 @@
 # ECO threshold voltage swaps
 
 # Apply the swaps in a session that only reads and writes the database
-# The same 64 swaps written from the timing session broke routing and DRC rules all over the block
-# on run 10, and applied here gave a clean layout.
+# The timing session has extracted the wires, which rewrites every wire and drops the router's
+# patches, so a database written there breaks spacing and enclosure rules all over the block.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb

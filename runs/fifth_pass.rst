@@ -184,10 +184,32 @@ the routing stage's::
 The violations lie all over the block, far from the 64 swapped cells, so
 the database that the ECO session wrote after extracting the wires and
 swapping cells differs from the one it read in more than the swaps. The
-cause was not found in this pass, so the ECO stays out of ``make
-signoff``, and run 10's recorded sign-off is the one without it. The
 failing slack item of that run is only the pending row that nothing
 failed under any more.
+
+The sign-off's routing report of that run also noted::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+A DEF of run 10's routed database written before and after
+``extract_parasitics`` in one session shows the loss. The router's
+patches are gone and every net's wire is written again, with the same
+vias:
+
+=================== ============ ===================
+DEF of 5_3_fillcell before RCX   after RCX
+=================== ============ ===================
+``RECT`` patches    164,585      269
+lines               2,649,190    932,613
+via references      1,192,651    1,192,651
+=================== ============ ===================
+
+The patches are the short pieces of metal that the detailed router adds
+for minimum area, end-of-line and enclosure rules, which matches the
+V1 enclosure and corner spacing markers and the M2 shapes missing from the
+GDS. The ECO's repair path by buffering now writes its database before it
+extracts the new wires, and copies the routed database unchanged when the
+repair changes nothing.
 
 Swaps in a session of their own
 -------------------------------
@@ -215,7 +237,6 @@ Next
 ----
 
 Run ``make signoff`` from a clean checkout at this commit, with the ECO in
-it, for the sign-off that the project's rule asks for. Find why a database
-written from the timing session breaks routing rules. The repair
+it, for the sign-off that the project's rule asks for. The repair
 by buffering and a new route (``VENC_ECO_REROUTE=1``) has still to run to
 the end once.
