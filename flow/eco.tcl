@@ -168,8 +168,8 @@ set swapped [dict size $swapped_cells]
 puts "venc eco: $reverted swaps taken back for setup, $swapped kept"
 
 # Write the swaps for a session of their own, which applies them to the routed database
-# A database written from this session, which has extracted the wires, broke routing rules all over
-# the block on run 10.
+# Extraction in this session has dropped the router's patches from every wire, so a database
+# written here would break spacing and enclosure rules all over the block.
 proc write_swaps {swapped_cells} {
     set handle [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
     dict for {name lib_cell} $swapped_cells {

@@ -66,8 +66,8 @@ flow-gds:
 # Repair the last timing misses on the routed and filled database
 # The ECO reads the routing stage's last database and writes the one that the final stage reads, so
 # it can run again on the same routing. Its repair with a new route runs only with VENC_ECO_REROUTE=1.
-# The swaps go into the routed database in a session of their own, since a database written from
-# the session that extracts the wires broke routing and DRC rules on run 10.
+# The swaps go into the routed database in a session of their own, since extraction in the timing
+# session drops the router's patches from every wire.
 eco: platform
 	rm -f $(FLOW_RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
