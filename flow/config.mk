@@ -91,6 +91,8 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(VENC_FLOW_DIR)/grt_pre.tcl
+# The stock arguments, named here since the last repair session on the global routes uses them too
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # Setup slack on the worst path came out 17 ps worse after extraction than on the global routes in
 # run 9, so repair on global routes aims 20 ps above zero.
 export VENC_GRT_SETUP_MARGIN = 20

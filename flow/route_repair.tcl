@@ -35,7 +35,7 @@ if {$mode eq "func"} {
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
 # Delay the hold endpoints that repair left
@@ -65,7 +65,15 @@ for {set round 1} {$round <= 3} {incr round} {
             -buffer_name hold_delay_buffer -net_name hold_delay_net
     }
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
+
+# Route every net again in the last session, which must end without overflow
+# The incremental routes of the repairs may leave a few gcells over capacity.
+if {$mode eq "func"} {
+    pin_access
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
     estimate_parasitics -global_routing
 }
 
