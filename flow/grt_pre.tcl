@@ -7,7 +7,8 @@ set ::env(SETUP_SLACK_MARGIN) $::env(VENC_GRT_SETUP_MARGIN)
 # Let the stage's incremental routes after repair go on over a small overflow
 # In run 11 the 70 slew buffers of the stage's repair left 16 gcells over the coefficient queues one
 # or two tracks over capacity (GRT-0116), where the full route before them had none. The last repair
-# session routes every net again and stops the flow if any overflow remains.
+# session routes every net again before its repairs, and stops the flow if its own incremental routes
+# leave any overflow.
 if {[info commands ::venc_stock_global_route] eq ""} {
     rename ::global_route ::venc_stock_global_route
     proc ::global_route {args} {

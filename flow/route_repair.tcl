@@ -87,6 +87,9 @@ if {[file exists $congestion_file]} {
     close $handle
 }
 puts "venc $mode repair: $overflow_count gcells over capacity on the global routes"
+if {$mode eq "func" && $overflow_count > 0} {
+    utl::error FLW 913 "detailed routing needs global routes without overflow"
+}
 
 check_placement -verbose
 global_connect
