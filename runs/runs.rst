@@ -51,6 +51,12 @@ fifth pass 10             Fifth pass                         GDS, sign-off    +1
 ECO 10 (stopped)          Fifth pass                         ECO repair       +0.5 / 0        +0.2      --       --        --
 ECO 10, swaps (failed)    Fifth pass                         GDS, sign-off    +19.6 / 0       +4.3      --       38,218+   --
 ECO 10, swaps applied     Fifth pass                         GDS, sign-off    +19.6 / 0       +4.3      --       0         14,909
+global route 11 (stopped) Sixth pass                         global route     --              --        16       --        --
+global route 11b          Sixth pass                         global route     -47.9 / -0.65   -40.2     0        --        --
+clock tree 12             Sixth pass                         clock tree       -60.2 / -9.58   -20.7     --       --        --
+global route 12           Sixth pass                         global route     -61.1 / -0.57   -44.0     0        --        --
+sixth pass 12             Sixth pass                         GDS, sign-off    -45.1 / -0.22   -42.4     0        0         14,899
+global route 11c          Sixth pass                         global route     met             +5.5      0        --        --
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -72,4 +78,9 @@ database, shift hold included, before it stopped. ECO 10 with swaps gives
 sign-off's slack after 64 threshold voltage swaps; that run failed routing,
 DRC and LVS on a layout that no longer matched the routing stage's, and its
 DRC figure counts the V1 enclosure markers alone. ECO 10 with swaps applied
-in a session of their own gave SIGNOFF PASS.
+in a session of their own gave SIGNOFF PASS. Runs 11 and 12 are each one
+``make signoff`` from a clean checkout; run 11 stopped on overflow in an
+incremental global route, and its overflow figure counts gcells. Global route 11b and 11c take run 11's tree on
+through global routing with the full route after and before the last
+session's repairs. Global route 12 gives the functional session's figures
+after its full route.

@@ -18,24 +18,30 @@ coefficient queues at the west end of the right arm, the notch empty.
 
 ## Status
 
-The design is **not yet signed off** by the project's rule, which asks
-for SIGNOFF PASS from one `make signoff` on a clean checkout. Run 10 built
-every stage to GDS on the frozen outline, stage by stage in one build
-folder, with the flow of commit c7691f6 from global routing on and that of
-commit deada94 before it, then the ECO stage's 64 threshold voltage swaps
-(LVT cells for their RVT twins, no new wires) applied in a session of their
-own as the ECO stage of the current commit does (runs/fifth_pass.rst).
-`signoff run signoff/venc.toml` on that database gave **SIGNOFF PASS**:
-setup +19.6 ps at func SS, hold +4.3 ps at FF in both modes, clock pin
-slew 43.8 ps at TT, and routing, DRC, LVS, IR drop, power, electrical
-rules, gate simulation, equivalence, the rtl check, crossings, structure,
-coverage and mutants all pass. That run was made from a second checkout,
-where the lock item was not applicable; the lock item passed in the main
-checkout's sign-off of the same run before the ECO. The project's own
-checks pass. The placed cell count, 2.1 times the planned size, stands in
-`signoff/pending`. The SRAM macros have typical views only, so timing at
-their pins, power and IR drop are estimates. `make signoff` at this commit
-has not yet been run from a clean checkout.
+The design is **not signed off**. The project's rule asks for SIGNOFF
+PASS from one `make signoff` on a clean checkout, and the last such run,
+run 12 at commit 97c366d, gave SIGNOFF FAIL on four checks: setup
+(-45.1 ps at func SS, 10 endpoints), hold (-42.4 ps at FF, 169
+endpoints), clock pin slew (150.85 ps at TT, 29 pins) and data slew
+(12 pins at SS), with the record check failing on those figures. Every
+miss lies in the register file beside the coefficient queues, where
+clock leaves cross the lower queue (runs/sixth_pass.rst). Routing, DRC,
+LVS, IR drop, power, gate simulation, equivalence, crossings, coverage and
+mutants passed in that run, and so did the project's own checks. Each
+miss stands in `signoff/pending` with its figure. Run 11, at commit
+f711ba4, stopped at global routing on overflow in an incremental route.
+
+The best database so far is run 10's, built stage by stage in one build
+folder with the flows of commits deada94 and c7691f6, with the ECO stage's
+64 threshold voltage swaps applied in a session of their own
+(runs/fifth_pass.rst). `signoff run signoff/venc.toml` on it gave
+**SIGNOFF PASS** from a second checkout, where the lock item was not
+applicable. Placement does not repeat from one checkout to another, so
+`make signoff` did not rebuild that database. The current commit routes
+every net again before the last repair session's repairs, which on run 11's
+tree met setup and hold on the global routes, and has not yet run
+`make signoff`. The SRAM macros have typical views only, so timing at their
+pins, power and IR drop are estimates.
 
 The RTL was frozen at commit 7a77a07 and has changed once since, for the
 setup miss at the settings copies' clock gates; the specification's
@@ -43,26 +49,30 @@ floorplan section lists the change with its reason and derives the frozen
 outline (284.202 x 216.0 um, L core 49,263 um2) from the routed area of run 7
 at 52%. Runs 9 and later use that outline.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +19.6 ps | sign-off of run 10 (c7691f6) |
-| hold, every corner | 10 ps uncertainty | met, +4.3 ps at FF in both modes (without the ECO: -3.6 ps in `shift`, 1 endpoint) | sign-off of run 10 with the ECO |
-| fabric clock | 2.5 ns | met | sign-off of run 10 |
-| clock pin slew at TT | 60 ps | 43.8 ps | sign-off of run 10 |
-| data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | sign-off of run 10 |
-| throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4`; 2,793 at `LANES = 2` | sign-off of run 10; `make bench-lanes2` |
-| cells as placed | about 50,000 | 106,889 (**missed**, see below) | `make check-final` on run 10 |
-| SRAMs | nine | seven 256x128, two 128x64 two-ports | |
-| SLVT share | at most 28% of cells | 0% | `make check-final` on run 10 |
-| starting utilization of the L | 52% | 49.8% at placement, 51.4% routed, on the frozen outline | run 10 |
-| reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two (RTL assertion, every run) | `make bench`, `make bench-lanes2` |
-| layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | `make gds-layers` and `make check-final` on run 10 |
-| static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at the workload's 93.2 mW, an estimate | sign-off of run 10 |
-| DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | sign-off of run 10 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off of run 10 |
-| coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | sign-off of run 10 |
-| scan chains | eight, balanced within 5% | eight of 1,902 or 1,903 flops, every bit shifted through | `make scan-shift` on run 10 |
-| no unknown control output after reset | none | none in 794 core and 300 fabric cycles | `make four-state` on run 10 |
+Run 12 is the last `make signoff` from a clean checkout (commit 97c366d);
+run 10 is the best database, stage by stage with the ECO's swaps. Figures
+are sign-off's own unless the last column names another command.
+
+| target | specification | run 12 | run 10 with the ECO | source |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | **missed**, -45.1 ps, 10 endpoints | met, +19.6 ps | sign-off |
+| hold, every corner and mode | 10 ps uncertainty | **missed**, -42.4 ps at FF, 169 endpoints | met, +4.3 ps at FF | sign-off |
+| fabric clock | 2.5 ns | met | met | sign-off |
+| clock pin slew at TT | 60 ps | **missed**, 150.85 ps, 29 pins | 43.8 ps | sign-off |
+| data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | **missed**, 12 slew pins at SS | met | sign-off |
+| throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4` | 1,429 | sign-off; 2,793 at `LANES = 2` by `make bench-lanes2` |
+| cells as placed | about 50,000 | 106,694 (**missed**, see below) | 106,889 | `make check-final` |
+| SRAMs | nine | seven 256x128, two 128x64 two-ports | the same | |
+| SLVT share | at most 28% of cells | 0% | 0% | `make check-final` |
+| starting utilization of the L | 52% | 49.8% at placement, 51.3% routed | 49.8%, 51.4% | placement log, `make check-final` |
+| reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two | the same | RTL assertion in `make bench`, `make bench-lanes2` |
+| layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | the same | `make gds-layers`, `make check-final` |
+| static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at 93.35 mW, an estimate | 1.48%, 1.29% at 93.2 mW | sign-off |
+| DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | the same | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | the same | sign-off |
+| coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | the same | sign-off |
+| scan chains | eight, balanced within 5% | eight of 1,902 or 1,903 flops, every bit shifted through | the same | `make scan-shift` |
+| no unknown control output after reset | none | none in 794 core and 300 fabric cycles | the same | `make four-state` |
 
 Cell count: the design is 2.1 times the planned size. The predictor alone is
 about 27,000 cells, because one quad a cycle needs eight 4-tap filter
