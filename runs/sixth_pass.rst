@@ -109,9 +109,14 @@ it. On the global routes such a sink of the same register file
 miss. The data slew and setup misses are at the deadzone clock gates of the
 same register file; their nets were not traced. The clock slew step
 buffers a group of slow loads from its own side, but each new buffer's
-input still crosses the macro. Run 10 met clock pin slew on the same
-floorplan; whether its placement kept these groups on one side was not
-checked.
+input still crosses the macro.
+
+The register file lies across the queue column in every run alike. Of
+its named cells (flops and clock gates) at placement, 2,240 stand west of
+the queues, 3,336 east and 28 between their edges, in run 10 and run 12
+alike (run 11 moves one flop), and all 146 of its clock gates stand east
+of x 175.4 um. Run 10 met clock pin slew with the same spread; why its
+tree's leaves crossed less was not traced.
 
 Full route before the repairs
 -----------------------------
@@ -137,8 +142,8 @@ routing; its result is not part of this record.
 Next
 ----
 
-Keep the register file's gated groups on one side of the coefficient
-queue column: a placement region for ``u_regs`` east of the queues, or a
-wider channel between them. Then run ``make signoff`` again from a clean
+Keep the register file on one side of the coefficient queue column, with
+a placement region for ``u_regs`` east of the queues, or move the queues
+out of its way. Then run ``make signoff`` again from a clean
 checkout. The repair with a new route in the ECO stage
 (``VENC_ECO_REROUTE=1``) has still to run to the end once.
