@@ -57,6 +57,7 @@ clock tree 12             Sixth pass                         clock tree       -6
 global route 12           Sixth pass                         global route     -61.1 / -0.57   -44.0     0        --        --
 sixth pass 12             Sixth pass                         GDS, sign-off    -45.1 / -0.22   -42.4     0        0         14,899
 global route 11c          Sixth pass                         global route     met             +5.5      0        --        --
+sixth pass 11c            Sixth pass                         GDS, sign-off    +15.2 / 0       +1.0      0        0         14,927
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -83,4 +84,6 @@ in a session of their own gave SIGNOFF PASS. Runs 11 and 12 are each one
 incremental global route, and its overflow figure counts gcells. Global route 11b and 11c take run 11's tree on
 through global routing with the full route after and before the last
 session's repairs. Global route 12 gives the functional session's figures
-after its full route.
+after its full route. Sixth pass 11c takes global route 11c on to GDS and
+sign-off in the same build folder, and failed only the data slew limit, on
+4 pins.

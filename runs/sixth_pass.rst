@@ -135,15 +135,40 @@ after the session's repairs     met                     +5.5 ps
 =============================== ======================= ==========
 
 with 737 hold buffers and no gcell over capacity. The clock slew step left
-the worst clock pin at 158.3 ps at SS and 60 pins over 50 ps, so the
-register file's crossings stay. That database was taken on to detailed
-routing; its result is not part of this record.
+the worst clock pin at 158.3 ps at SS on the global routes, with 60 pins
+over 50 ps.
+
+Run 11c takes that database on with ``make route eco final gds`` on
+8 threads (5,248 s), then ``signoff run`` and the own checks, in the same
+build folder. It is not a ``make signoff`` from a clean checkout. Detailed
+routing took 67 minutes to 0 violations. The ECO measured setup +3.8 ps,
+hold -4.6 ps and shift hold -0.5 ps, no clock pin over 70 ps at SS and
+8 slew and capacitance violations, and swapped 158 LVT cells (hold then
++1.6 ps, shift hold +5.1 ps). The sign-off gave::
+
+    FAIL  electrical   11 of 13 items passed, 294 s
+          fail slew/func/SS: 4 pins over; worst _176634_/B 0.3444 ns (at most 0.32), u_encoder.u_quant.dead_zone[0][12]$_DFFE_PP_/SI 0.3324 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 302 s
+    PASS  clocks       16 of 16 items passed, 541 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL venc (not signed off): 28 passed; failed: electrical
+
+with setup +15.2 ps at func SS, hold +1.0 ps at FF in both modes, clock
+pin slew 38.93 ps at TT, IR drop 1.48% on VDD and 1.29% on VSS at
+93.3 mW, and 14,927 um2 of cells. Routing, DRC and LVS passed. The scan
+shift, four-state, GDS layer and floorplan checks passed (51.4% of the
+L's core, 0% SLVT, 106,994 placed cells). The four slew misses are data
+pins that the routing stage left and that the ECO's swaps do not reach,
+since they change no drive strength.
 
 Next
 ----
 
-Keep the register file on one side of the coefficient queue column, with
-a placement region for ``u_regs`` east of the queues, or move the queues
-out of its way. Then run ``make signoff`` again from a clean
-checkout. The repair with a new route in the ECO stage
-(``VENC_ECO_REROUTE=1``) has still to run to the end once.
+Run ``make signoff`` from a clean checkout at the current commit, which
+has the full route ahead of the last repairs. Repair the data slew misses
+that detailed routing leaves, by sizing their drivers in the ECO stage
+and routing the changed nets again. Keep the register file on one side of
+the coefficient queue column, with a placement region for ``u_regs`` east
+of the queues, or move the queues out of its way. The repair with a new
+route in the ECO stage (``VENC_ECO_REROUTE=1``) has still to run to the
+end once.

@@ -37,10 +37,15 @@ folder with the flows of commits deada94 and c7691f6, with the ECO stage's
 (runs/fifth_pass.rst). `signoff run signoff/venc.toml` on it gave
 **SIGNOFF PASS** from a second checkout, where the lock item was not
 applicable. Placement does not repeat from one checkout to another, so
-`make signoff` did not rebuild that database. The current commit routes
-every net again before the last repair session's repairs, which on run 11's
-tree met setup and hold on the global routes, and has not yet run
-`make signoff`. The SRAM macros have typical views only, so timing at their
+`make signoff` did not rebuild that database.
+
+The current commit routes every net again before the last repair
+session's repairs. Run 11c took run 11's tree on from global routing with
+that flow (commit 5eb0851) to GDS in the same build folder, and its
+sign-off failed only the data slew limit, on 4 pins at SS (worst
+344.4 ps against 320 ps), with setup +15.2 ps, hold +1.0 ps at FF in both
+modes and clock pin slew 38.93 ps at TT; the project's own checks passed.
+The current commit has not yet run `make signoff` from a clean checkout. The SRAM macros have typical views only, so timing at their
 pins, power and IR drop are estimates.
 
 The RTL was frozen at commit 7a77a07 and has changed once since, for the
