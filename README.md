@@ -45,8 +45,10 @@ that flow (commit 5eb0851) to GDS in the same build folder, and its
 sign-off failed only the data slew limit, on 4 pins at SS (worst
 344.4 ps against 320 ps), with setup +15.2 ps, hold +1.0 ps at FF in both
 modes and clock pin slew 38.93 ps at TT; the project's own checks passed.
-The current commit has not yet run `make signoff` from a clean checkout. The SRAM macros have typical views only, so timing at their
-pins, power and IR drop are estimates.
+The current commit has not yet run `make signoff` from a clean checkout.
+
+The SRAM macros have typical views only, so timing at their pins, power
+and IR drop are estimates.
 
 The RTL was frozen at commit 7a77a07 and has changed once since, for the
 setup miss at the settings copies' clock gates; the specification's
