@@ -29,6 +29,14 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Repair slew and capacitance on the new routes
+# The stage's own repair saw the routes before this full route. In run 11c two scan flops (SDFHx1)
+# drove 25 fF across the coefficient queues on the new routes, 324 to 339 ps against 320 ps, and
+# kept it through detailed routing, where the ECO's swaps cannot reach them.
+if {$mode eq "func"} {
+    repair_design_helper
+}
+
 # Buffer slow clock pins, which the estimate after the tree did not see, and repair the setup paths
 # that the new buffers' delay takes below the margin
 if {$mode eq "func"} {
@@ -99,4 +107,5 @@ report_wns -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
