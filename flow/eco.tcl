@@ -164,8 +164,62 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max
         }
     }
 }
+puts "venc eco: $reverted swaps taken back for setup, [dict size $swapped_cells] kept"
+
+# Find the RVT cells on the setup paths below a floor, in the functional mode
+proc setup_swap_candidates {swapped_cells floor} {
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $floor] {
+        foreach point [get_property $path points] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            set name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            if {[string match *_ASAP7_75t_R $master] && ![dict exists $swapped_cells $name] &&
+                    [llength [get_lib_cells -quiet */[string range $master 0 end-1]L]] > 0} {
+                dict set names $name [string range $master 0 end-1]L
+            }
+        }
+    }
+    return $names
+}
+
+# Keep the candidates whose outputs have hold room in the loaded mode
+proc hold_room {candidates floor} {
+    set kept [dict create]
+    dict for {name lib_cell} $candidates {
+        set room 1
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF" && $slack < $floor} {
+                set room 0
+            }
+        }
+        if {$room} {
+            dict set kept $name $lib_cell
+        }
+    }
+    return $kept
+}
+
+# Speed the setup paths below 5 ps by threshold voltage alone, which also leaves every wire in place
+# Run 14's routed database missed setup by 41.7 ps on register read paths of mostly RVT cells, with
+# no slew or hold miss, where only a new route could add buffers. A cell is swapped only where its
+# outputs keep 15 ps of hold slack in both modes, since an LVT twin is faster at the fast corner too.
+for {set round 1} {$round <= 3} {incr round} {
+    read_mode func
+    set candidates [hold_room [setup_swap_candidates $swapped_cells 5] 15]
+    read_mode shift
+    set candidates [hold_room $candidates 15]
+    puts "venc eco: round $round, [dict size $candidates] RVT cells with hold room on setup paths below 5 ps"
+    if {[dict size $candidates] == 0} {
+        break
+    }
+    dict for {name lib_cell} $candidates {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$lib_cell] 0]
+        dict set swapped_cells $name $lib_cell
+    }
+}
 set swapped [dict size $swapped_cells]
-puts "venc eco: $reverted swaps taken back for setup, $swapped kept"
 
 # Write the swaps for a session of their own, which applies them to the routed database
 # Extraction in this session has dropped the router's patches from every wire, so a database
