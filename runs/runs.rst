@@ -58,6 +58,12 @@ global route 12           Sixth pass                         global route     -6
 sixth pass 12             Sixth pass                         GDS, sign-off    -45.1 / -0.22   -42.4     0        0         14,899
 global route 11c          Sixth pass                         global route     met             +5.5      0        --        --
 sixth pass 11c            Sixth pass                         GDS, sign-off    +15.2 / 0       +1.0      0        0         14,927
+global route 11d          Seventh pass                       global route     -3.8 / -0.0071  +6.7      0        --        --
+clock tree 14             Seventh pass                       clock tree       -60.2 / -9.58   -20.7     --       --        --
+global route 14           Seventh pass                       global route     -31.6 / -0.11   +5.4      0        --        --
+seventh pass 14           Seventh pass                       GDS, sign-off    -28.0 / -0.037  +4.5      0        0         14,977
+global route 15           Seventh pass                       global route     met             +5.5      0        --        --
+detailed route 15 (OOM)   Seventh pass                       detailed route   --              --        --       5,624     --
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -86,4 +92,8 @@ through global routing with the full route after and before the last
 session's repairs. Global route 12 gives the functional session's figures
 after its full route. Sixth pass 11c takes global route 11c on to GDS and
 sign-off in the same build folder, and failed only the data slew limit, on
-4 pins.
+4 pins. Global route 11d runs the functional session of commit c65be07 once
+more on global route 11c's database. Runs 14 and 15 are each one ``make
+signoff`` from a clean checkout at commit c65be07, beside each other;
+run 15's detailed routing was killed for lack of memory, and its DRC figure
+is the router's count when it stopped.
