@@ -64,6 +64,7 @@ global route 14           Seventh pass                       global route     -3
 seventh pass 14           Seventh pass                       GDS, sign-off    -28.0 / -0.037  +4.5      0        0         14,977
 global route 15           Seventh pass                       global route     met             +5.5      0        --        --
 detailed route 15 (OOM)   Seventh pass                       detailed route   --              --        --       5,624     --
+ECO 14, setup swaps       Seventh pass                       GDS, sign-off    +5.6 / 0        +4.5      0        0         14,977
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -96,4 +97,6 @@ sign-off in the same build folder, and failed only the data slew limit, on
 more on global route 11c's database. Runs 14 and 15 are each one ``make
 signoff`` from a clean checkout at commit c65be07, beside each other;
 run 15's detailed routing was killed for lack of memory, and its DRC figure
-is the router's count when it stopped.
+is the router's count when it stopped. ECO 14 with setup swaps takes run
+14's routed database through the ECO of commit eea7f56, final and GDS in
+the same build folder, and gave SIGNOFF PASS.

@@ -12,40 +12,38 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 
 ![Routed venc](runs/venc_routed.png)
 
-The routed design at four lanes (run 10, fifth pass) on the frozen
-outline: tile buffers, echelon and recon SRAMs in the left arm, the
-coefficient queues at the west end of the right arm, the notch empty.
+The routed design at four lanes (run 14 with the ECO's setup swaps,
+seventh pass) on the frozen outline: tile buffers, echelon and recon SRAMs
+in the left arm, the coefficient queues at the west end of the right arm,
+the notch empty.
 
 ## Status
 
-The design is **not signed off**. The project's rule asks for SIGNOFF
-PASS from one `make signoff` on a clean checkout, and the last such run,
-run 12 at commit 97c366d, gave SIGNOFF FAIL on four checks: setup
-(-45.1 ps at func SS, 10 endpoints), hold (-42.4 ps at FF, 169
-endpoints), clock pin slew (150.85 ps at TT, 29 pins) and data slew
-(12 pins at SS), with the record check failing on those figures. Every
-miss lies in the register file beside the coefficient queues, where
-clock leaves cross the lower queue (runs/sixth_pass.rst). Routing, DRC,
-LVS, IR drop, power, gate simulation, equivalence, crossings, coverage and
-mutants passed in that run, and so did the project's own checks. Each
-miss stands in `signoff/pending` with its figure. Run 11, at commit
-f711ba4, stopped at global routing on overflow in an incremental route.
+`signoff run signoff/venc.toml` gives **SIGNOFF PASS** on the best
+database, and the project's own checks pass on it. That database is run
+14's: `make signoff` from a clean checkout at commit c65be07 built it to
+detailed routing, and the ECO, final and GDS stages of commit eea7f56 then
+ran in the same build folder. The sign-off ran at commit 47e5f7a, with
+`--record`. Commit eea7f56 changes only the ECO stage, which now also
+swaps RVT cells on setup paths below 5 ps for their LVT twins, so the
+current flow runs the same stages. It has not yet run as one `make
+signoff` from a clean checkout, which the project's rule asks for, so the
+design is **not yet signed off** under that rule.
 
-The best database so far is run 10's, built stage by stage in one build
-folder with the flows of commits deada94 and c7691f6, with the ECO stage's
-64 threshold voltage swaps applied in a session of their own
-(runs/fifth_pass.rst). `signoff run signoff/venc.toml` on it gave
-**SIGNOFF PASS** from a second checkout, where the lock item was not
-applicable. Placement does not repeat from one checkout to another, so
-`make signoff` did not rebuild that database.
+Run 14's own `make signoff` at commit c65be07 gave SIGNOFF FAIL on one
+real miss, setup at func SS (-28.0 ps, 3 endpoints, on the register read
+path from the bridge's address), and on pending rows under which nothing
+failed. Hold, clock pin slew, data slew, routing, DRC, LVS, IR drop and
+every other check passed, and so did the own checks (runs/seventh_pass.rst).
 
-The current commit routes every net again before the last repair
-session's repairs. Run 11c took run 11's tree on from global routing with
-that flow (commit 5eb0851) to GDS in the same build folder, and its
-sign-off failed only the data slew limit, on 4 pins at SS (worst
-344.4 ps against 320 ps), with setup +15.2 ps, hold +1.0 ps at FF in both
-modes and clock pin slew 38.93 ps at TT; the project's own checks passed.
-The current commit has not yet run `make signoff` from a clean checkout.
+Global placement is not repeatable. Two placements have been seen at one
+commit, run 12's (runs 12 and 14) and run 11's (runs 11 and 15), and the
+thread count does not choose between them. Run 11's placement reached
+sign-off only with an older flow (run 11c, which failed only 4 data slew
+pins, since repaired on the global routes). With the current flow it
+reached global routing with setup met and no slew miss, but run 15's
+detailed routing was killed for lack of memory while run 14 ran beside it.
+Two runs of the flow must not route at the same time on a 47 GB machine.
 
 The SRAM macros have typical views only, so timing at their pins, power
 and IR drop are estimates.
@@ -56,25 +54,23 @@ floorplan section lists the change with its reason and derives the frozen
 outline (284.202 x 216.0 um, L core 49,263 um2) from the routed area of run 7
 at 52%. Runs 9 and later use that outline.
 
-Run 12 is the last `make signoff` from a clean checkout (commit 97c366d);
-run 10 is the best database, stage by stage with the ECO's swaps. Figures
-are sign-off's own unless the last column names another command.
+Figures are sign-off's own unless the last column names another command.
 
-| target | specification | run 12 | run 10 with the ECO | source |
+| target | specification | run 14 with the ECO's setup swaps | run 14 (`make signoff`, c65be07) | source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | **missed**, -45.1 ps, 10 endpoints | met, +19.6 ps | sign-off |
-| hold, every corner and mode | 10 ps uncertainty | **missed**, -42.4 ps at FF, 169 endpoints | met, +4.3 ps at FF | sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +5.6 ps | **missed**, -28.0 ps, 3 endpoints | sign-off |
+| hold, every corner and mode | 10 ps uncertainty | met, +4.5 ps at FF | met, +4.5 ps at FF | sign-off |
 | fabric clock | 2.5 ns | met | met | sign-off |
-| clock pin slew at TT | 60 ps | **missed**, 150.85 ps, 29 pins | 43.8 ps | sign-off |
-| data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | **missed**, 12 slew pins at SS | met | sign-off |
+| clock pin slew at TT | 60 ps | 45.5 ps | 45.5 ps | sign-off |
+| data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | met | sign-off |
 | throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4` | 1,429 | sign-off; 2,793 at `LANES = 2` by `make bench-lanes2` |
-| cells as placed | about 50,000 | 106,694 (**missed**, see below) | 106,889 | `make check-final` |
+| cells as placed | about 50,000 | 107,680 (**missed**, see below) | 107,680 | `make check-final` |
 | SRAMs | nine | seven 256x128, two 128x64 two-ports | the same | |
 | SLVT share | at most 28% of cells | 0% | 0% | `make check-final` |
-| starting utilization of the L | 52% | 49.8% at placement, 51.3% routed | 49.8%, 51.4% | placement log, `make check-final` |
+| starting utilization of the L | 52% | 51.5% routed | 51.5% | `make check-final` |
 | reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two | the same | RTL assertion in `make bench`, `make bench-lanes2` |
 | layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | the same | `make gds-layers`, `make check-final` |
-| static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at 93.35 mW, an estimate | 1.48%, 1.29% at 93.2 mW | sign-off |
+| static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at 93.33 mW, an estimate | the same | sign-off |
 | DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | the same | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | the same | sign-off |
 | coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | the same | sign-off |
@@ -103,7 +99,7 @@ installed with the flow.
 | `make bench-lanes2` | the workload run on a `LANES = 2` copy of the design |
 | `make platform` | writes the seven-metal platform under `build/platform/` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results; `grt` ends with a repair session for each mode on the global routes |
-| `make eco` | times both modes on the routed database with extracted parasitics and slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins, applied in a session of their own, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end (runs/fifth_pass.rst) |
+| `make eco` | times both modes on the routed database with extracted parasitics, slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins and speeds the setup paths below 5 ps by swapping RVT cells for their LVT twins, applied in a session of their own, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end (runs/fifth_pass.rst) |
 | `make signoff` | every stage to GDS, the ECO included, then `signoff run` and the project's own checks |
 | `make handoff` | the views for chip integration from the final database: GDS, abstract LEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), both SDC files and the platform script, under `build/flow/handoff/` |
 | `make flow-counts` | synthesis at both lane counts |
