@@ -65,6 +65,11 @@ seventh pass 14           Seventh pass                       GDS, sign-off    -2
 global route 15           Seventh pass                       global route     met             +5.5      0        --        --
 detailed route 15 (OOM)   Seventh pass                       detailed route   --              --        --       5,624     --
 ECO 14, setup swaps       Seventh pass                       GDS, sign-off    +5.6 / 0        +4.5      0        0         14,977
+clock tree 16             Eighth pass                        clock tree       -17.2 / -0.20   -22.0     --       --        --
+global route 16           Eighth pass                        global route     met             +5.0      0        --        --
+detailed route 16         Eighth pass                        detailed route   --              --        --       0         --
+ECO 16                    Eighth pass                        ECO              +6.3 / 0        +5.1      --       --        --
+eighth pass 16            Eighth pass                        GDS, sign-off    +7.7 / 0        +4.1      0        0         14,927
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -99,4 +104,7 @@ signoff`` from a clean checkout at commit c65be07, beside each other;
 run 15's detailed routing was killed for lack of memory, and its DRC figure
 is the router's count when it stopped. ECO 14 with setup swaps takes run
 14's routed database through the ECO of commit eea7f56, final and GDS in
-the same build folder, and gave SIGNOFF PASS.
+the same build folder, and gave SIGNOFF PASS. Run 16 is one ``make
+signoff`` from a clean checkout at commit 65fcae1, alone on the machine,
+and gave SIGNOFF PASS with every own check passing. Clock tree 16's hold is from before the
+shift step, and ECO 16 gives the ECO's own extraction after its 45 swaps.

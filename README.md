@@ -12,38 +12,31 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 
 ![Routed venc](runs/venc_routed.png)
 
-The routed design at four lanes (run 14 with the ECO's setup swaps,
-seventh pass) on the frozen outline: tile buffers, echelon and recon SRAMs
-in the left arm, the coefficient queues at the west end of the right arm,
-the notch empty.
+The routed design at four lanes (run 16, eighth pass) on the frozen
+outline: tile buffers, echelon and recon SRAMs in the left arm, the
+coefficient queues at the west end of the right arm, the notch empty.
 
 ## Status
 
-`signoff run signoff/venc.toml` gives **SIGNOFF PASS** on the best
-database, and the project's own checks pass on it. That database is run
-14's: `make signoff` from a clean checkout at commit c65be07 built it to
-detailed routing, and the ECO, final and GDS stages of commit eea7f56 then
-ran in the same build folder. The sign-off ran at commit 47e5f7a, with
-`--record`. Commit eea7f56 changes only the ECO stage, which now also
-swaps RVT cells on setup paths below 5 ps for their LVT twins, so the
-current flow runs the same stages. It has not yet run as one `make
-signoff` from a clean checkout, which the project's rule asks for, so the
-design is **not yet signed off** under that rule.
+The design is **signed off**. One `make signoff FLOW_CORES=8` from a clean
+checkout at commit 65fcae1 (run 16) built every stage to GDS, the ECO
+included, and gave **SIGNOFF PASS** from `signoff run signoff/venc.toml`,
+with the scan shift, the four-state simulation, the GDS layer check and
+the floorplan check all passing (runs/eighth_pass.rst). The figures below
+are that run's, and the flow has not changed since that commit.
 
-Run 14's own `make signoff` at commit c65be07 gave SIGNOFF FAIL on one
-real miss, setup at func SS (-28.0 ps, 3 endpoints, on the register read
-path from the bridge's address), and on pending rows under which nothing
-failed. Hold, clock pin slew, data slew, routing, DRC, LVS, IR drop and
-every other check passed, and so did the own checks (runs/seventh_pass.rst).
+One target of the plan stays open. The design is about twice the planned
+50,000 cells as placed, and signoff/pending lists it with its cause (see
+the cell count below).
 
-Global placement is not repeatable. Two placements have been seen at one
-commit, run 12's (runs 12 and 14) and run 11's (runs 11 and 15), and the
-thread count does not choose between them. Run 11's placement reached
-sign-off only with an older flow (run 11c, which failed only 4 data slew
-pins, since repaired on the global routes). With the current flow it
-reached global routing with setup met and no slew miss, but run 15's
-detailed routing was killed for lack of memory while run 14 ran beside it.
-Two runs of the flow must not route at the same time on a 47 GB machine.
+Global placement does not repeat exactly on several threads. Runs 14, 15
+and 16, with the same flow up to placement, landed on three different
+placements, and copies of stage 3_3 on the same input fell on different
+placements in different batches. The current flow closed run 16's
+placement, and run 14's once the ECO had its setup swaps; run 15's has not
+been routed with it. A run on another placement is therefore not
+guaranteed to end the same way. Two runs of the flow must not route at the
+same time on a 47 GB machine, because detailed routing peaks at 19 GB.
 
 The SRAM macros have typical views only, so timing at their pins, power
 and IR drop are estimates.
@@ -56,26 +49,26 @@ at 52%. Runs 9 and later use that outline.
 
 Figures are sign-off's own unless the last column names another command.
 
-| target | specification | run 14 with the ECO's setup swaps | run 14 (`make signoff`, c65be07) | source |
-|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +5.6 ps | **missed**, -28.0 ps, 3 endpoints | sign-off |
-| hold, every corner and mode | 10 ps uncertainty | met, +4.5 ps at FF | met, +4.5 ps at FF | sign-off |
-| fabric clock | 2.5 ns | met | met | sign-off |
-| clock pin slew at TT | 60 ps | 45.5 ps | 45.5 ps | sign-off |
-| data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | met | sign-off |
-| throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4` | 1,429 | sign-off; 2,793 at `LANES = 2` by `make bench-lanes2` |
-| cells as placed | about 50,000 | 107,680 (**missed**, see below) | 107,680 | `make check-final` |
-| SRAMs | nine | seven 256x128, two 128x64 two-ports | the same | |
-| SLVT share | at most 28% of cells | 0% | 0% | `make check-final` |
-| starting utilization of the L | 52% | 51.5% routed | 51.5% | `make check-final` |
-| reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two | the same | RTL assertion in `make bench`, `make bench-lanes2` |
-| layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | the same | `make gds-layers`, `make check-final` |
-| static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at 93.33 mW, an estimate | the same | sign-off |
-| DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | the same | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | the same | sign-off |
-| coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | the same | sign-off |
-| scan chains | eight, balanced within 5% | eight of 1,902 or 1,903 flops, every bit shifted through | the same | `make scan-shift` |
-| no unknown control output after reset | none | none in 794 core and 300 fabric cycles | the same | `make four-state` |
+| target | specification | run 16 (`make signoff`, 65fcae1) | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +7.7 ps | sign-off |
+| hold, every corner and mode | 10 ps uncertainty | met, +4.1 ps at FF (shift), +5.2 ps at FF (func) | sign-off |
+| fabric clock | 2.5 ns | met | sign-off |
+| clock pin slew at TT | 60 ps | 44.8 ps | sign-off |
+| data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | sign-off |
+| throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4` | sign-off; 2,793 at `LANES = 2` by `make bench-lanes2` |
+| cells as placed | about 50,000 | 107,038 (**missed**, see below) | `make check-final` |
+| SRAMs | nine | seven 256x128, two 128x64 two-ports | |
+| SLVT share | at most 28% of cells | 0% | `make check-final` |
+| starting utilization of the L | 52% | 51.4% routed | `make check-final` |
+| reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two | RTL assertion in `make bench`, `make bench-lanes2` |
+| layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | `make gds-layers`, `make check-final` |
+| static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at 93.29 mW, an estimate | sign-off |
+| DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off |
+| coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | sign-off |
+| scan chains | eight, balanced within 5% | eight of 1,902 or 1,903 flops, every bit shifted through | `make scan-shift` |
+| no unknown control output after reset | none | none in 794 core and 300 fabric cycles | `make four-state` |
 
 Cell count: the design is 2.1 times the planned size. The predictor alone is
 about 27,000 cells, because one quad a cycle needs eight 4-tap filter
