@@ -5,9 +5,13 @@ report_wns -max -digits 1
 report_tns -max -digits 1
 
 # Repair setup on the legal placement
-repair_timing_helper -setup
-detailed_placement
-optimize_mirroring
+# The CI variant skips this repair, which takes most of its placement time, because its placement is
+# not timing driven and no check of CI judges its slack.
+if {![info exists ::env(VENC_PLACE_REPAIR)] || $::env(VENC_PLACE_REPAIR)} {
+    repair_timing_helper -setup
+    detailed_placement
+    optimize_mirroring
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -109,10 +109,10 @@ flow-route-picture:
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_picture.tcl
 
 # Run the flow through global placement in a variant of its own for CI, then the checks
-# Global placement there is not timing driven, which saves about seven minutes and changes none of
-# the checks. The verdict is also read from the log, so that a check script that stops
-# early can never pass.
-FLOW_CI = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
+# Global placement there is not timing driven, which saves about seven minutes, and setup is not
+# repaired after detailed placement, which saves about four. Neither changes a check. The verdict is
+# also read from the log, so that a check script that stops early can never pass.
+FLOW_CI = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 VENC_PLACE_REPAIR=0
 FLOW_CI_LOGS := $(FLOW_WORK)/logs/asap7_m7/venc/ci
 
 FLOW_CI_RESULTS := $(FLOW_WORK)/results/asap7_m7/venc/ci
