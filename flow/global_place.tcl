@@ -17,7 +17,7 @@ while {[llength $reset_nets]} {
             continue
         }
         set inst [$iterm getInst]
-        lappend reset_loads $inst
+        lappend reset_loads [$inst getName]
         if {[regexp {^BUF} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -29,14 +29,18 @@ while {[llength $reset_nets]} {
 }
 foreach inst [$block getInsts] {
     if {[string match {u_core_reset*sync.u_sync.*} [$inst getName]]} {
-        lappend reset_loads $inst
+        lappend reset_loads [$inst getName]
     }
 }
 set row_height [expr {round(0.27 * $dbu)}]
 set reset_x [expr {[$reset_pin xMax] + round(3.0 * $dbu)}]
 set reset_y [expr {([$reset_pin yMin] / $row_height - 3) * $row_height}]
 set moved 0
-foreach inst [lsort -unique $reset_loads] {
+# Stack them in name order
+# The loads are sorted by name, not by object handle, because a handle holds a memory address that
+# changes from run to run and with it the order and the placement.
+foreach name [lsort -unique $reset_loads] {
+    set inst [$block findInst $name]
     $inst setLocation $reset_x [expr {$reset_y + $moved * $row_height}]
     $inst setPlacementStatus PLACED
     incr moved
