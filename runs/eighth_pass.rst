@@ -105,14 +105,10 @@ two copies side by side             1         597-599 s    B
 
 Copies started together agree with each other, but copies at the same
 thread count and input fall on different placements in different batches,
-and the build folder's path does not choose either. The multi-threaded
-placer therefore does not repeat exactly, which would explain why runs 14
-and 15 differed at one commit; that was not traced further. The
-single-threaded copies gave the most common placement in about the same
-time, since the timing-driven placer keeps fewer than two cores busy at 8
-threads. Running stage 3_3 on one thread should make ``make signoff``
-repeat, although two agreeing copies do not show it. That change has not
-been made, because it changes the placement of the run signed off here.
+and the build folder's path does not choose either. The conclusion drawn
+here, that the multi-threaded placer does not repeat, was wrong: the ninth
+pass found the placer's output the same in every copy and the difference
+in the stage's own hook (Ninth pass, section Placement repeats).
 The flow after placement has now closed three different placements (run 11c with
 an older flow, run 14 once the ECO had its setup swaps, and run 16).
 

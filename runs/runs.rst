@@ -70,6 +70,12 @@ global route 16           Eighth pass                        global route     me
 detailed route 16         Eighth pass                        detailed route   --              --        --       0         --
 ECO 16                    Eighth pass                        ECO              +6.3 / 0        +5.1      --       --        --
 eighth pass 16            Eighth pass                        GDS, sign-off    +7.7 / 0        +4.1      0        0         14,927
+placement 17              Ninth pass                         placement        -1.0 / -0.001   --        --       --        --
+clock tree 17             Ninth pass                         clock tree       -67.8 / -8.75   +7.8      --       --        --
+global route 17           Ninth pass                         global route     met             +5.1      0        --        --
+detailed route 17         Ninth pass                         detailed route   --              --        --       0         --
+ECO 17                    Ninth pass                         ECO              +10.2 / 0       +5.6      --       --        --
+ninth pass 17             Ninth pass                         GDS, sign-off    +13.2 / 0       +5.5      0        0         14,977
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -107,4 +113,8 @@ is the router's count when it stopped. ECO 14 with setup swaps takes run
 the same build folder, and gave SIGNOFF PASS. Run 16 is one ``make
 signoff`` from a clean checkout at commit 65fcae1, alone on the machine,
 and gave SIGNOFF PASS with every own check passing. Clock tree 16's hold is from before the
-shift step, and ECO 16 gives the ECO's own extraction after its 45 swaps.
+shift step, and ECO 16 gives the ECO's own extraction after its 45 swaps. Run
+17 is one ``make signoff`` from a clean checkout at commit 46375d2, and
+gave SIGNOFF PASS with every own check passing. Clock tree 17's hold is
+from before the shift step, and ECO 17 gives the ECO's own extraction
+after its 59 swaps.

@@ -12,31 +12,31 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 
 ![Routed venc](runs/venc_routed.png)
 
-The routed design at four lanes (run 16, eighth pass) on the frozen
+The routed design at four lanes (run 17, ninth pass) on the frozen
 outline: tile buffers, echelon and recon SRAMs in the left arm, the
 coefficient queues at the west end of the right arm, the notch empty.
 
 ## Status
 
 The design is **signed off**. One `make signoff FLOW_CORES=8` from a clean
-checkout at commit 65fcae1 (run 16) built every stage to GDS, the ECO
+checkout at commit 46375d2 (run 17) built every stage to GDS, the ECO
 included, and gave **SIGNOFF PASS** from `signoff run signoff/venc.toml`,
 with the scan shift, the four-state simulation, the GDS layer check and
-the floorplan check all passing (runs/eighth_pass.rst). The figures below
-are that run's, and the flow has not changed since that commit.
+the floorplan check all passing (runs, Ninth pass). The figures below are
+that run's. Later commits change only the records and this file.
 
 One target of the plan stays open. The design is about twice the planned
 50,000 cells as placed, and signoff/pending lists it with its cause (see
 the cell count below).
 
-Global placement does not repeat exactly on several threads. Runs 14, 15
-and 16, with the same flow up to placement, landed on three different
-placements, and copies of stage 3_3 on the same input fell on different
-placements in different batches. The current flow closed run 16's
-placement, and run 14's once the ECO had its setup swaps; run 15's has not
-been routed with it. A run on another placement is therefore not
-guaranteed to end the same way. Two runs of the flow must not route at the
-same time on a 47 GB machine, because detailed routing peaks at 19 GB.
+The flow repeats. Earlier runs fell on different placements because the
+placement hook stacked the reset loads in the order of their object
+handles, which follow the process's memory layout. It now stacks them by
+name. Two clean builds of commit 46375d2 gave the same databases through
+placement and the clock tree, and the same DEF and route guides after
+global routing (runs, Ninth pass). Detailed routing and the stages after
+it were run once. Two runs of the flow must not route at the same time on
+a 47 GB machine, because detailed routing peaks at 19 GB.
 
 The SRAM macros have typical views only, so timing at their pins, power
 and IR drop are estimates.
@@ -49,18 +49,18 @@ at 52%. Runs 9 and later use that outline.
 
 Figures are sign-off's own unless the last column names another command.
 
-| target | specification | run 16 (`make signoff`, 65fcae1) | source |
+| target | specification | run 17 (`make signoff`, 46375d2) | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +7.7 ps | sign-off |
-| hold, every corner and mode | 10 ps uncertainty | met, +4.1 ps at FF (shift), +5.2 ps at FF (func) | sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +13.2 ps | sign-off |
+| hold, every corner and mode | 10 ps uncertainty | met, +5.5 ps at FF (shift), +5.9 ps at FF (func) | sign-off |
 | fabric clock | 2.5 ns | met | sign-off |
-| clock pin slew at TT | 60 ps | 44.8 ps | sign-off |
+| clock pin slew at TT | 60 ps | 40.6 ps | sign-off |
 | data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | sign-off |
 | throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4` | sign-off; 2,793 at `LANES = 2` by `make bench-lanes2` |
-| cells as placed | about 50,000 | 107,038 (**missed**, see below) | `make check-final` |
+| cells as placed | about 50,000 | 107,787 (**missed**, see below) | `make check-final` |
 | SRAMs | nine | seven 256x128, two 128x64 two-ports | |
 | SLVT share | at most 28% of cells | 0% | `make check-final` |
-| starting utilization of the L | 52% | 51.4% routed | `make check-final` |
+| starting utilization of the L | 52% | 51.5% routed | `make check-final` |
 | reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two | RTL assertion in `make bench`, `make bench-lanes2` |
 | layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | `make gds-layers`, `make check-final` |
 | static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at 93.29 mW, an estimate | sign-off |
@@ -92,7 +92,7 @@ installed with the flow.
 | `make bench-lanes2` | the workload run on a `LANES = 2` copy of the design |
 | `make platform` | writes the seven-metal platform under `build/platform/` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results; `grt` ends with a repair session for each mode on the global routes |
-| `make eco` | times both modes on the routed database with extracted parasitics, slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins and speeds the setup paths below 5 ps by swapping RVT cells for their LVT twins, applied in a session of their own, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end (runs/fifth_pass.rst) |
+| `make eco` | times both modes on the routed database with extracted parasitics, slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins and speeds the setup paths below 5 ps by swapping RVT cells for their LVT twins, applied in a session of their own, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end (runs, Fifth pass) |
 | `make signoff` | every stage to GDS, the ECO included, then `signoff run` and the project's own checks |
 | `make handoff` | the views for chip integration from the final database: GDS, abstract LEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), both SDC files and the platform script, under `build/flow/handoff/` |
 | `make flow-counts` | synthesis at both lane counts |
