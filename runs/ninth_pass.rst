@@ -44,16 +44,15 @@ Two clean checkouts of commit 46375d2 ran the flow side by side (run 17,
 ``make signoff``, and a second build through ``make place``, ``make cts``
 and ``make grt``), and a third copy ran stage 3_3 alone in a later batch:
 
-=========================== ============ ============ ============
-database                    run 17       second build third copy
-=========================== ============ ============ ============
-3_3_place_gp.odb            29291ff1     29291ff1     29291ff1
-3_5_place_dp.odb            f5772a23     f5772a23     --
-4_cts.odb, after the shift  f4c55f56     f4c55f56     --
-hold step
-5_1_grt.odb, after both     DEF and      DEF and      --
-repair sessions             guides equal guides equal
-=========================== ============ ============ ============
+======================================== ============ ============ ============
+database                                 run 17       second build third copy
+======================================== ============ ============ ============
+3_3_place_gp.odb                         29291ff1     29291ff1     29291ff1
+3_5_place_dp.odb                         f5772a23     f5772a23     --
+4_1_cts.odb                              a89c96c9     a89c96c9     --
+4_cts.odb, after the shift hold step     f4c55f56     f4c55f56     --
+5_1_grt.odb, after both repair sessions  see below    see below    --
+======================================== ============ ============ ============
 
 The figures are MD5 digests. The two global route databases differ in
 their bytes, but the DEF and the route guides written from them are the
@@ -66,9 +65,9 @@ Run 17
 ------
 
 Run 17 is one ``make signoff FLOW_CORES=8`` from a clean checkout at
-commit 46375d2, with an empty build folder, in 11,368 s. For its first
-2.5 hours the second build ran beside it; it was alone from detailed
-routing on. Every step passed::
+commit 46375d2, with an empty build folder, in 11,368 s. The second
+build ran beside it for its first 75 minutes, and a CI run for its first
+25. It was alone from detailed routing on. Every step passed::
 
     SIGNOFF PASS venc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS scan-shift
@@ -85,24 +84,24 @@ The placement is a new one, since the reset loads now stand in another
 order. It came out of the clock tree further from closure than run 16's,
 and the later stages closed it without a change:
 
-======================= ========================== ==========================
-stage                   run 16                     run 17
-======================= ========================== ==========================
-clock tree, after       -17.2 ps / -0.20 ns,       -67.8 ps / -8.75 ns,
-repair                  hold -22.0 ps              hold +7.8 ps
-shift hold step         +10.1 ps                   +10.1 ps
-functional session on   setup met, hold +5.0 ps,   setup met, hold +5.1 ps,
-the global routes       461 hold buffers           827 hold buffers
-detailed route          70 min, 0 violations,      62 min, 0 violations,
-                        19.0 GB                    19.1 GB
-ECO (own extraction)    setup +6.3 ps, then 45     setup -27.8 ps on one
-                        hold swaps                 endpoint, hold -0.5 ps,
-                                                   then +10.2 ps and +5.6 ps
-                                                   after 26 hold and 33
-                                                   setup swaps
-sign-off                setup +7.66 ps,            setup +13.2 ps,
-                        hold +4.07 ps              hold +5.51 ps
-======================= ========================== ==========================
+================================ ============================ ============================
+stage                            run 16                       run 17
+================================ ============================ ============================
+clock tree, after repair         -17.2 ps / -0.20 ns,         -67.8 ps / -8.75 ns,
+                                 hold -22.0 ps                hold +7.8 ps
+shift hold step                  +10.1 ps                     +10.1 ps
+functional session on routes     setup met, hold +5.0 ps,     setup met, hold +5.1 ps,
+                                 461 hold buffers             827 hold buffers
+detailed route                   70 min, 0 violations,        62 min, 0 violations,
+                                 19.0 GB                      19.1 GB
+ECO (own extraction)             setup +6.3 ps, then 45       setup -27.8 ps on one
+                                 hold swaps                   endpoint, hold -0.5 ps,
+                                                              then +10.2 ps and +5.6 ps
+                                                              after 26 hold and 33
+                                                              setup swaps
+sign-off                         setup +7.66 ps,              setup +13.2 ps,
+                                 hold +4.07 ps                hold +5.51 ps
+================================ ============================ ============================
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
