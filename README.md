@@ -75,7 +75,7 @@ about 27,000 cells, because one quad a cycle needs eight 4-tap filter
 outputs a cycle and a window that holds the current and the next block; the
 register file with its per-pair settings is about 10,000. `LANES = 4` is
 used, because two lanes take 2,793 cycles a plane against the limit of
-2,048. Both synthesis counts are in `runs/synthesis_counts.rst`.
+2,048. Both synthesis counts are in the runs record Synthesis cell counts.
 
 ## Using it
 
