@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: about 50,000 cells as placed, held here at twice that
+# cell ceiling, twice the first plan of about 50,000 cells as placed
 cells = 100000
 
 [limits]
@@ -87,6 +87,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 2048
+
+# outline fixed at RTL freeze: the L at 52% utilization, in a 284.202 x 216.0 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 61388
 
 # SRAM power for the static IR analysis
 [power]
