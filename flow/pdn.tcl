@@ -20,10 +20,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.0 -offset 3.0
 
 # Lay a VDD/VSS pair on M7 every 12 um
-# M7 takes no wire wider than 0.544 um, so each 1.18 um strap is two wires 0.64 um apart.
-# The pair then covers 2.46 um, a fifth of the 187 tracks in 12 um.
+# M7 takes no wire wider than 0.544 um, so each strap is one such wire, and the pair spans 1.824 um.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.736 -pitch 12.0 -offset 1.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.736 -pitch 12.0 -offset 1.64 -extend_to_boundary
 
 # Connect the layers
 # pdngen packs V6 cuts 34 nm apart where the deck wants 45, so M6 to M7 takes a wider cut pitch.
