@@ -28,4 +28,28 @@ estimate_parasitics -placement
 puts "venc shift hold, after repair:"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# Repair hold from scan_en to the SE pins
+# Both modes hold scan_en by case analysis, so the rise after a capture is timed only here. Every other
+# data pin is set aside for this repair, because with scan_en free the shift mode would also time the
+# functional D paths, which a shift never captures.
+unset_case_analysis [get_ports scan_en]
+set others {}
+foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SE"} {
+        lappend others $pin
+    }
+}
+set_false_path -hold -to $others
+puts "venc scan enable hold, before repair:"
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts "venc scan enable hold, after repair:"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
 write_db $::env(RESULTS_DIR)/4_cts.odb
