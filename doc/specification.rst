@@ -404,9 +404,10 @@ the pin. The pin's arrival is the mean clock latency plus 40% of the period,
 and its bound is one period from the clock edge, so less than 100 ps is left
 for the wire inside the block.
 
-The supply pins are the block's own M7 straps, a VDD/VSS pair every 12 um,
-each strap two 0.544 um wires, so that a pair takes 2.46 um, a fifth of
-M7's tracks. Below them M6 straps every 6 um, M5 straps every 5.4 um and the
+The supply pins are the block's own M7 straps, a VDD/VSS pair every 12 um.
+Each strap is one 0.544 um wire, the widest that M7 takes, so a pair spans
+1.824 um and takes 15% of M7's tracks. The integration notes give the strap
+centres. Below them M6 straps every 6 um, M5 straps every 5.4 um and the
 M1/M2 rails carry the current, with M5 straps across each SRAM's M4 supply
 bars. With every net toggling 0.2 times a cycle at the slow corner, and 4 mW
 for each 256x128 SRAM and 2 mW for each two-port, this grid dropped 2.8% at
@@ -455,6 +456,82 @@ take their enable from flops. Requests that     of its flops. Moving the gates t
 meet a first beat now resolve one cycle later   leaves of their subtrees gained 80 ps of
 (interface, requests that meet).                clock and lost it to the enable's fanout.
 =============================================== ==========================================
+
+Size
+----
+
+The plan estimated about 50,000 placed cells, 57,000 by the unit estimates
+below once the register file was corrected to 7,500. The block places
+107,787 cells and nine SRAMs at run 17 (runs, ninth pass), so the planned
+size is now about 108,000 placed cells, the sum of the units as measured.
+``make cell-count`` counts the final netlist by unit. A cell whose instance
+path names a unit belongs to it. Synthesized logic keeps no path in the
+flat netlist, so each such cell, and every buffer that the flow adds, goes
+to the unit of the nearest named flip-flop, clock gate, SRAM or port in its
+fanout. Logic in front of an SRAM goes to the unit that owns the SRAM, and
+an output port's buffer to the unit of the port. Hold buffers carry the
+name that hold repair gives them, and the other repair buffers the names of
+placement, slew, wire-length and port buffering.
+
+=================== ======== ====== ===== ====== ===== ====== ===== ======= =====
+unit                estimate flops  gates logic  hold  repair clock total   ratio
+=================== ======== ====== ===== ====== ===== ====== ===== ======= =====
+venc_pix_in         1,500    65     0     229    228   96     0     618     0.41
+venc_tile_buf       2,500    539    0     1,932  201   328    0     3,000   1.20
+venc_down           4,000    776    0     3,272  424   123    0     4,595   1.15
+venc_seq            2,000    159    0     341    22    35     0     557     0.28
+venc_upsample       12,000   3,437  0     33,544 63    2,330  0     39,374  3.28
+lanes               14,000   1,319  0     16,453 370   1,012  0     19,154  1.37
+venc_coef_queue     1,500    763    0     2,809  234   220    0     4,026   2.68
+venc_coder          9,000    1,958  64    8,834  169   794    0     11,819  1.31
+venc_pack           3,000    363    0     3,418  17    201    0     3,999   1.33
+registers           7,500    5,597  146   6,160  5,010 731    0     17,644  2.35
+encoder glue                 238    0     244    25    45     0     552
+reset synchronizers          8      0     4      16    11     0     39
+scan ports                   0      0     0      0     19     0     19
+clock tree                   0      0     0      0     7      2,384 2,391
+all                 57,000   15,222 210   77,240 6,779 5,952  2,384 107,787 1.89
+=================== ======== ====== ===== ====== ===== ====== ===== ======= =====
+
+Flops include the two lockup latches, and logic includes the tie cells. The
+lanes are ``venc_dd_fwd``, ``venc_quant``, ``venc_dequant``, ``venc_dd_inv``
+and ``venc_recon``, and the registers are ``venc_regs``, ``venc_ahb`` and
+``venc_reg_bridge``. The clock tree holds the tree builder's buffers and
+its 606 dummy loads, and seven buffers on the clock root nets.
+
+Three units exceed 1.5 times their estimate.
+
+The predictor (``venc_upsample``, 3.3 times) delivers a whole quad of
+prediction every cycle with the kernel chosen at run time. Its window holds
+6 x 6 recon words (1,728 flops), the 12 x 12 samples of the level below
+around an 8 x 8 quad block. Every cycle a 12-to-1 column selection and a
+5-of-12 row selection feed each vertical filter, one for the last column of
+the current quad and one for the first columns of the next quad row, and
+two horizontal filters give the even and odd phase. Every tap of every
+filter is one of four constant kernels, so each product is built from up to
+eight signed power-of-two terms that the kernel setting selects, summed in
+carry-save form at 28 bits.
+
+The register file (``registers``, 2.35 times) keeps a plane's quantizer set
+three times. The shadow set (20 entries of step, reciprocal, dead zone and
+offset, 1,300 flops), the two saved copies that the tile buffer pairs point
+at (2,668 flops with kernel and tag) and the copy that the up pass reads
+(1,300 flops) make 5,268 flops. Each copy is loaded by a direct
+register-to-register path between clock gates, and the gated branches of
+the tree differ enough in delay that these paths take 5,010 hold buffers.
+
+The coefficient queue (``venc_coef_queue``, 2.7 times) keeps a 64-bit
+significance map for each of four block descriptors (256 flops), a
+three-entry output buffer for the read data (192 flops) and the
+write-side registers of both two-ports.
+
+The count found no cell without a function. Every cell reaches a named
+flip-flop, clock gate, SRAM or port, no flip-flop's output reaches only scan
+inputs, and the only cells that drive nothing are the tree builder's 606
+dummy loads, which balance the leaf delays. The 448 tie cells hold the
+SRAMs' unused data bits (the top four bits of each 16-bit container, and
+the upper half of each recon word) and the two-ports' write masks, one cell
+for each pin as the flow places them. No cell was removed.
 
 Test
 ----
