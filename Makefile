@@ -23,7 +23,7 @@ include scripts/checks.mk
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
-# Sign-off: build every stage to GDS, then run the command and the project's own checks
+# Sign-off: build every stage to GDS and the hand-off views, then run the command and the project's own checks
 # Every step runs even after a failure, so one run shows every miss, and the target fails at the end.
 SIGNOFF_OUT ?= build/signoff/venc
 SIGNOFF_LOGS := build/signoff-logs
@@ -36,11 +36,18 @@ signoff:
 	        if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "PASS $$name"; \
 	        else echo "FAIL $$name (see $(SIGNOFF_LOGS)/$$name.log)"; failed="$$failed $$name"; fi; \
 	        tail -n 3 $(SIGNOFF_LOGS)/$$name.log; }; \
+	run handoff $(MAKE) handoff; \
 	run signoff signoff run $(CONFIG) --out $(SIGNOFF_OUT); \
 	run scan-shift $(MAKE) scan-shift; \
 	run four-state $(MAKE) four-state; \
 	run gds-layers $(MAKE) gds-layers; \
 	run final-floorplan $(MAKE) check-final; \
+	run cell-count $(MAKE) cell-count; \
+	run clock-tree $(MAKE) clock-tree; \
+	run scan-enable $(MAKE) scan-enable; \
+	run handoff-timing $(MAKE) check-handoff; \
+	run handoff-timing-fault $(MAKE) check-handoff-fault; \
+	run read-back $(MAKE) check-readback; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET: misses:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET: every step passed"
 

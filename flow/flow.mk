@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place cts grt route final gds flow-gds eco check-final handoff flow-counts flow-picture flow-route-picture flow-ci check-floorplan check-floorplan-fault
+.PHONY: platform synth floorplan place cts grt route final gds flow-gds eco check-final handoff check-handoff check-handoff-fault clock-tree scan-enable check-readback flow-counts flow-picture flow-route-picture flow-layout-picture flow-ci check-floorplan check-floorplan-fault
 
 # Build the seven-metal platform
 platform: $(FLOW_PLATFORM)/config.mk
@@ -78,17 +78,58 @@ eco: platform
 # the technology script
 FLOW_HANDOFF := $(FLOW_WORK)/handoff/$(FLOW_VARIANT)
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) VENC_RESULTS=$(FLOW_RESULTS) VENC_HANDOFF=$(FLOW_HANDOFF) \
-	VENC_SDC=$(CURDIR)/constraints/venc_func.sdc
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
+# The parasitics are extracted with the kit's rules, as sign-off extracts them. The constraints are
+# written for all corners together and for each corner alone, four sessions at a time.
 handoff:
 	mkdir -p $(FLOW_HANDOFF)
-	$(HANDOFF_ENV) VENC_STEP=views openroad -exit -no_init scripts/handoff.tcl
+	$(HANDOFF_ENV) VENC_STEP=views openroad -threads 4 -exit -no_init scripts/handoff.tcl
 	for corner in SS TT FF; do \
-		$(HANDOFF_ENV) VENC_STEP=timing VENC_CORNER=$$corner openroad -exit -no_init scripts/handoff.tcl || exit 1; \
+		$(HANDOFF_ENV) VENC_STEP=timing VENC_CORNER=$$corner VENC_SDC=$(CURDIR)/constraints/venc_func.sdc \
+			openroad -threads 4 -exit -no_init scripts/handoff.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+		for corner in "" SS TT FF; do \
+			$(HANDOFF_ENV) VENC_STEP=constraints VENC_CORNER=$$corner VENC_SDC=$(CURDIR)/constraints/venc_$$mode.sdc \
+				openroad -threads 2 -exit -no_init scripts/handoff.tcl > $(FLOW_HANDOFF)/constraints_$$mode$$corner.log 2>&1 & \
+		done; \
+		failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+		tail -n 2 $(FLOW_HANDOFF)/constraints_$$mode*.log; \
+		[ $$failed -eq 0 ] || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/venc.gds
-	cp constraints/venc_func.sdc constraints/venc_shift.sdc scripts/make_platform.tcl $(FLOW_HANDOFF)/
+	cp scripts/make_platform.tcl $(FLOW_HANDOFF)/
 	ls -l $(FLOW_HANDOFF)
+
+# Time the hand-off netlist, parasitics and constraints in plain OpenSTA against sign-off's figures
+check-handoff:
+	VENC_HANDOFF=$(FLOW_HANDOFF) PLATFORM_DIR=$(FLOW_PLATFORM) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+		HANDOFF_WORK=$(FLOW_WORK)/checks/handoff bash tests/handoff/run.sh
+
+# The same comparison with one delay changed, where it must fail
+check-handoff-fault:
+	VENC_HANDOFF=$(FLOW_HANDOFF) PLATFORM_DIR=$(FLOW_PLATFORM) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+		HANDOFF_WORK=$(FLOW_WORK)/checks/handoff_fault bash tests/handoff/fault.sh
+
+# Clock insertion delay, global skew and tree size at SS and TT, on the hand-off parasitics
+clock-tree:
+	PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(FLOW_RESULTS)/6_final.odb VENC_SPEF=$(FLOW_HANDOFF)/venc.spef \
+		VENC_CLOCK_OUT=$(FLOW_WORK)/clock_tree bash tests/clock_tree/run.sh
+
+# Timing of scan_en at every SE pin after a capture, at SS and FF, on the hand-off parasitics
+scan-enable:
+	@failed=0; for corner in SS FF; do \
+		echo "scan enable timing at $$corner"; \
+		ODB_FILE=$(FLOW_RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_PLATFORM) PARASITICS=spef \
+			SPEF_FILE=$(FLOW_HANDOFF)/venc.spef CORNER=$$corner SCAN_ENABLE_OUT=$(FLOW_WORK)/scan_enable \
+			openroad -threads 4 -exit -no_init scripts/scan_enable_timing.tcl || failed=1; \
+	done; exit $$failed
+
+# Read the hand-off views back in a top-level session, on the grid and off it
+check-readback:
+	PLATFORM_DIR=$(FLOW_PLATFORM) VENC_VIEWS=$(FLOW_HANDOFF) READBACK_WORK=$(FLOW_WORK)/integration \
+		bash tests/integration/run.sh
 
 # Count cells at both lane counts
 flow-counts: platform
@@ -107,6 +148,11 @@ flow-picture: place
 flow-route-picture:
 	VENC_DB=$(FLOW_RESULTS)/6_final.odb VENC_PICTURE=$(FLOW_WORK)/venc_routed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_picture.tcl
+
+# Draw the routed design with its macros, notch and pin edges labelled
+flow-layout-picture:
+	VENC_DB=$(FLOW_RESULTS)/6_final.odb VENC_PICTURE=$(FLOW_WORK)/venc_layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit flow/layout_picture.tcl
 
 # Run the flow through global placement in a variant of its own for CI, then the checks
 # Global placement there is not timing driven, which saves about seven minutes, and setup is not
