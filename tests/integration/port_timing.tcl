@@ -38,7 +38,7 @@ link_design venc
 # port delays are dropped, so the clock arrivals that the constraints measure are not needed yet.
 set ::clock_tree_built 1
 set ::venc_timing_view 1
-set set_aside {set_input_delay set_output_delay set_load set_timing_derate}
+set set_aside {set_input_delay set_output_delay set_load set_timing_derate set_driving_cell}
 set ::output_load {}
 foreach command $set_aside {
     rename $command ::aside_$command
@@ -46,6 +46,7 @@ foreach command $set_aside {
 proc set_input_delay {args} {}
 proc set_output_delay {args} {}
 proc set_timing_derate {args} {}
+proc set_driving_cell {args} {}
 proc set_load {args} {
     lappend ::output_load $args
 }
@@ -60,15 +61,22 @@ if {$read_error} {
     exit 1
 }
 set_clock_latency -source 0 [all_clocks]
-if {[llength $::output_load] != 1} {
-    puts "FAIL flat timing: expected one set_load in the constraints, found [llength $::output_load]"
+# Take the one output load that every set_load of the constraints gives
+set loads {}
+foreach command $::output_load {
+    set value [lindex $command end-1]
+    if {![string is double -strict $value]} {
+        puts "FAIL flat timing: unparsed set_load $command"
+        exit 1
+    }
+    lappend loads [expr {double($value)}]
+}
+set loads [lsort -unique -real $loads]
+if {[llength $loads] != 1} {
+    puts "FAIL flat timing: expected one output load in the constraints, found [llength $loads] ($loads)"
     exit 1
 }
-set load [lindex $::output_load 0 end-1]
-if {![string is double -strict $load]} {
-    puts "FAIL flat timing: unparsed set_load [lindex $::output_load 0]"
-    exit 1
-}
+set load [lindex $loads 0]
 set clocks {}
 set clock_ports {}
 foreach clock [all_clocks] {

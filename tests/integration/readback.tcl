@@ -537,7 +537,7 @@ set number 0
 foreach line $lines {
     incr number
     set line [string trim $line]
-    if {$line eq ""} {
+    if {$line eq "" || [regexp {^/\*.*\*/$} $line]} {
         continue
     }
     if {[regexp {^(\w+)\s*\((.*)\)\s*\{$} $line -> group argument]} {
