@@ -2,72 +2,126 @@ Integration notes
 =================
 
 Coucal-VENC is delivered as one hardened, flat block, ``venc``, for the
-seven-metal stack (M1 to M7). This page lists what you receive and what the
-block assumes of the chip around it.
+seven-metal stack (M1 to M7). This page gives what you receive and what the
+block assumes of the chip around it. The figures come from run 17 (runs,
+ninth pass) unless a row names another run.
 
 Views
 -----
 
-================= ==================================================
-view              content
-================= ==================================================
-GDS               the routed block, with no shape above M7
-LEF               the L-shaped abstract, pins and M7 supply straps
-Liberty           timing views at SS, TT and FF, one corner each
-netlist           the final Verilog netlist, scan chains stitched
-SPEF              extracted parasitics for each corner
-SDC               ``venc_func.sdc`` and ``venc_shift.sdc``
-technology script the script that writes the seven-metal platform
-================= ==================================================
+``make handoff`` writes every view from the final database into
+``build/flow/handoff/base/``. The text views are also committed in
+``views/``, and every sign-off rebuilds them and compares them with the
+committed copies.
 
-``make`` builds every view from the repository and the installed tools.
-Views are not committed.
+===================== =========================================================
+view                  content
+===================== =========================================================
+``venc.gds``          the routed block, with no shape above M7
+``venc.lef``          the abstract, L-shaped by its obstructions, with pins and
+                      the M7 supply straps
+``venc_outline.def``  the outline as a six-cornered DIEAREA, with every pin
+``venc_SS.lib`` and   a timing view for each corner, each written in a session
+TT, FF                of its own
+``venc.v``            the final netlist, scan chains stitched, without fill,
+                      decap and tap cells
+``venc.spef``         the extracted parasitics, one RC corner for every library
+                      corner, equal to those that were signed off
+``venc_func.sdc``,    the constraints of each mode with every budget resolved
+``venc_shift.sdc``    to a number and a reference pin, for a session that
+                      loads all three corners
+``venc_func_SS.sdc``  the same for one corner alone, which is how sign-off
+and the others        times (six files)
+``make_platform.tcl`` the technology script
+===================== =========================================================
 
-Outline and pins
-----------------
+The GDS, the netlist and the SPEF are not committed. The release record
+gives their sizes and checksums.
 
-The block is an L. The notch at the upper right, 40% of the width by 45% of
-the height, is left for the ISP statistics block, and its two edges carry no
-pins. The abstract obstructs every layer over the L and leaves the notch
-free, so the top can place and route there. The platform has no OVERLAP
-layer, so the obstructions alone give the outline.
+Outline and placement grid
+--------------------------
 
-================= =========================================================
-edge              pins
-================= =========================================================
-west              ``pix_*``, ``core_clk``, ``core_rst_n``
-south, right arm  ``bs_*``, ``ahb_*``, ``irq``, ``fabric_clk``,
-                  ``fabric_rst_n``, ``scan_*``, ``test_mode``
-================= =========================================================
+The block is an L. The notch at the upper right is left for the ISP
+statistics block, and its two edges carry no pins. The platform has no
+OVERLAP layer, so the abstract gives the L by obstructions on every layer
+with the notch left free, and ``venc_outline.def`` gives the outline itself.
 
-Signal pins are on M4 and M5.
+================== ==========================================
+item               value
+================== ==========================================
+bounding box       284.202 x 216.0 um, origin at (0, 0)
+notch              from (170.532, 118.8) to (284.202, 216.0)
+L area             50,339 um2
+================== ==========================================
 
-Power
------
+The block's supply pins are its own M7 straps, vertical, one 0.544 um wire
+each, 24 for each net across the full height of the left arm and the lower
+part of the right arm. The straps of the right arm stop at 118.728 um, just
+below the notch.
 
-The block's supply pins are its own M7 straps, a VDD/VSS pair every 12 um at
-the top's offset, each about 1.1 um wide. They take a fifth of M7's tracks
-and line up with the top's straps, which connect to them by abutment over
-the block. The grid below them (M6, M5 and the M1/M2 rails) is the block's.
-The static IR-drop budget of the block is 3% of the supply on each rail, so
-the top's share comes on top of it.
+===== ============================ ========
+net   strap centres (x, um)         width
+===== ============================ ========
+VSS   2.080 + 12k, k = 0 to 23      0.544 um
+VDD   3.360 + 12k, k = 0 to 23      0.544 um
+===== ============================ ========
+
+Your M7 straps must land on these, VDD on VDD and VSS on VSS. Place the
+block with its origin at x = 12m um from your strap grid's origin, where
+your VSS straps sit at 2.080 + 12k um and your VDD straps at 3.360 + 12k um,
+and at y on your row grid (0.27 um). A block moved by 1.28 um puts a top VDD
+strap on every block VSS strap.
+
+Pins
+----
+
+Every signal pin sits on an outer edge of the L. The abstract shows:
+
+=========== ====== =====================================================
+edge        layer  pins
+=========== ====== =====================================================
+west        M4     ``pix_*``, ``core_clk``, ``core_rst_n``, ``scan_in[7:0]``,
+                   ``scan_en``, ``test_mode`` (82 pins)
+south       M5     ``bs_*``, ``ahb_*``, ``irq``, ``fabric_clk``,
+                   ``fabric_rst_n``, ``scan_out[7:0]`` (180 pins)
+=========== ====== =====================================================
+
+The south pins lie under the right arm, from 171.8 to 277.7 um.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (943 ps) and ``fabric_clk`` (2.5 ns) are asynchronous. Both must
-run while their resets are asserted. Each reset must be held low for at least
-eight ``fabric_clk`` cycles (20 ns). ``core_rst_n`` may change at any time.
-``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as the
-fabric's reset controller does for HRESETn, because the AHB front end leaves
-reset at the first edge after release.
+``core_clk`` (943 ps) and ``fabric_clk`` (2.5 ns) are asynchronous. Both
+must run while their resets are asserted. Each reset must be held low for at
+least eight ``fabric_clk`` cycles (20 ns). ``core_rst_n`` may change at any
+time. ``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as
+the fabric's reset controller does for HRESETn, because the AHB front end
+leaves reset at the first edge after release.
+
+The clock trees give these insertion delays from the clock pin, with the
+driving cell of the constraints on the pin, taken midway between the early
+and late arrival:
+
+=========== ====== ======================== ===================== ====== ======= ======
+clock       corner registers min/mean/max   SRAMs min/mean/max    skew   buffers levels
+=========== ====== ======================== ===================== ====== ======= ======
+core_clk    SS     292 / 349 / 427 ps       346 / 351 / 359 ps    136 ps 2,355   11
+core_clk    TT     223 / 267 / 332 ps       263 / 268 / 274 ps    109 ps 2,355   11
+fabric_clk  SS     216 / 247 / 383 ps       none                  167 ps 36      8
+fabric_clk  TT     166 / 190 / 297 ps       none                  132 ps 36      8
+=========== ====== ======================== ===================== ====== ======= ======
+
+Skew is the largest minus the smallest insertion delay over every sink of
+the clock. Buffers count buffers and inverters, and the core tree also
+passes 210 clock gates. ``make clock-tree`` writes these figures.
 
 Port timing
 -----------
 
 The constraints assume a BUFx4_ASAP7_75t_R driving each input and a 4 fF
-load on each output. The delays outside the block are counted from the mean
-clock arrival at the block's registers.
+load on each output. Each budget outside the block is counted from the mean
+clock arrival at the block's registers, which the hand-off SDCs give as a
+reference pin.
 
 ============== ====== ===============
 ports          clock  outside budget
@@ -79,6 +133,44 @@ ports          clock  outside budget
 others         own    40% of period
 ============== ====== ===============
 
+The Liberty views are written without the driving cell, because your cells
+drive the pins. They model the functional mode only, so ``scan_in``,
+``scan_en`` and ``test_mode`` have no arcs there, and ``scan_en`` presents
+20.8 fF. Both resets appear as setup arcs, while the constraints bound them by a
+maximum delay instead (``core_rst_n`` to one core period, and
+``fabric_rst_n`` into the core clock to 1,000 ps plus one core period). Time the views with
+propagated clocks.
+
+Each output's clock-to-output arc in the views reads 1% to 4% above the flat
+netlist's in a top-level session (the read-back in ``tests/integration``),
+because the view's pin capacitance repeats the load that its table already
+holds.
+
+To time the netlist in plain OpenSTA as sign-off does:
+
+* load one corner per session and read the per-corner SDC, since the mean
+  clock arrival, and so the reference register, differs by corner;
+* set ``set_operating_conditions -analysis_type on_chip_variation``,
+  ``sta_recovery_removal_checks_enabled 1`` and
+  ``sta_gated_clock_checks_enabled 1``;
+* read the kit's sequential libraries with the ``when`` of the clock gates'
+  conditional fall arc (``(ENA) + (!ENA * SE)``) removed. With it, OpenSTA
+  disables the gate's rising arc once ``scan_en`` is held high, and every
+  register behind a clock gate goes unclocked in shift.
+
+Timed that way, the hand-off netlist, SPEF and per-corner SDCs give sign-off's
+worst setup and hold slack at SS and FF in both modes to within 1 ps
+(``make check-handoff``).
+
+Power
+-----
+
+The grid below the M7 straps (M6, M5 and the M1/M2 rails) is the block's
+own. The block's static IR drop budget is 3% of the supply on each rail,
+and its drop at the workload's power with 4 mW for each 256x128 SRAM and
+2 mW for each two-port was 1.48% on VDD and 1.29% on VSS. Your grid's drop
+adds to the block's, so the chip's budget must leave the block its share.
+
 Test
 ----
 
@@ -88,3 +180,27 @@ Scan shift runs at 100 MHz on both clocks, with ``scan_en`` and
 lockup latch there. The tester must clock both domains together in shift,
 and hold ``core_rst_n`` and ``fabric_rst_n`` high for the whole shift. The
 shift constraints therefore set no hold requirement on the two reset pins.
+After a capture, ``scan_en`` reaches its 15,430 SE pins through a tree of
+911 buffers within the shift period (``make scan-enable``).
+
+Not checked
+-----------
+
+No antenna check or repair ran. The technology LEF of the kit carries no
+antenna rules, so sign-off's antenna check had nothing to judge. Check the
+antenna ratio of nets that your routing adds at the block's pins.
+
+Technology script
+-----------------
+
+``make_platform.tcl`` writes the seven-metal platform from the installed
+ASAP7 platform of the flow::
+
+    tclsh make_platform.tcl $FLOW_HOME/platforms/asap7 build/platform/asap7_m7
+
+It removes V7, M8, V8, M9, V9 and Pad, with every via and via rule that
+uses one, from the technology LEF, drops the track and RC lines of those
+layers, keeps the extraction tables of levels 1 to 7, names the platform
+``asap7_m7`` and caps routing at M7. Every other file is linked to the
+installed platform unchanged. The script fails if any rewritten file still
+names a removed layer.

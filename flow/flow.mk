@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place cts grt route final gds flow-gds eco check-final handoff check-handoff check-handoff-fault clock-tree scan-enable check-readback flow-counts flow-picture flow-route-picture flow-layout-picture flow-ci check-floorplan check-floorplan-fault
+.PHONY: platform synth floorplan place cts grt route final gds flow-gds eco check-final handoff views check-handoff check-handoff-fault clock-tree scan-enable check-readback flow-counts flow-picture flow-route-picture flow-layout-picture flow-ci check-floorplan check-floorplan-fault
 
 # Build the seven-metal platform
 platform: $(FLOW_PLATFORM)/config.mk
@@ -101,6 +101,16 @@ handoff:
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/venc.gds
 	cp scripts/make_platform.tcl $(FLOW_HANDOFF)/
 	ls -l $(FLOW_HANDOFF)
+
+# Copy the text views of the hand-off into views/, for a commit after a run that changed them
+# Sign-off compares the committed copies with the ones that make handoff has just written.
+HANDOFF_TEXT_VIEWS = venc.lef venc_outline.def venc_SS.lib venc_TT.lib venc_FF.lib \
+	venc_func.sdc venc_func_SS.sdc venc_func_TT.sdc venc_func_FF.sdc \
+	venc_shift.sdc venc_shift_SS.sdc venc_shift_TT.sdc venc_shift_FF.sdc
+
+views:
+	mkdir -p views
+	cd $(FLOW_HANDOFF) && cp $(HANDOFF_TEXT_VIEWS) $(CURDIR)/views/
 
 # Time the hand-off netlist, parasitics and constraints in plain OpenSTA against sign-off's figures
 check-handoff:
