@@ -542,3 +542,10 @@ Scan uses eight chains, stitched after placement and balanced within 5%; a
 chain that passes from one clock to the other gets a lockup latch there, and
 no chain ends on a synchronizer's first stage. The scan ports are declared in
 the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+After a capture, ``scan_en`` must reach every SE pin of the scan flops and
+clock gates within one shift period (10 ns), counted from the mean clock
+arrival with the 40% port budget, and must meet hold there. Both modes hold
+``scan_en`` by case analysis, so sign-off never times its transition. The
+flow repairs hold on the ``scan_en`` paths alone after the clock tree, and
+``make scan-enable`` times them on the final database at SS and FF.
