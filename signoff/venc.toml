@@ -102,3 +102,20 @@ reason = "each beat carries four 12-bit samples in 16-bit containers, and the to
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the fabric clock to the core clock"
+
+# Hand-off text views, committed and written again by make handoff before every sign-off
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/handoff/base/*.lef"
+
+[[rebuilt]]
+committed = "views/*.def"
+built = "build/flow/handoff/base/*.def"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/handoff/base/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/flow/handoff/base/*.sdc"
