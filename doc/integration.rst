@@ -3,8 +3,8 @@ Integration notes
 
 Coucal-VENC is delivered as one hardened, flat block, ``venc``, for the
 seven-metal stack (M1 to M7). This page gives what you receive and what the
-block assumes of the chip around it. The figures come from run 17 (runs,
-ninth pass) unless a row names another run.
+block assumes of the chip around it. The figures come from run 18 (runs,
+tenth pass).
 
 Views
 -----
@@ -105,10 +105,10 @@ and late arrival:
 =========== ====== ======================== ===================== ====== ======= ======
 clock       corner registers min/mean/max   SRAMs min/mean/max    skew   buffers levels
 =========== ====== ======================== ===================== ====== ======= ======
-core_clk    SS     292 / 349 / 427 ps       346 / 351 / 359 ps    136 ps 2,355   11
-core_clk    TT     223 / 267 / 332 ps       263 / 268 / 274 ps    109 ps 2,355   11
-fabric_clk  SS     216 / 247 / 383 ps       none                  167 ps 36      8
-fabric_clk  TT     166 / 190 / 297 ps       none                  132 ps 36      8
+core_clk    SS     292 / 350 / 431 ps       347 / 352 / 360 ps    139 ps 2,355   11
+core_clk    TT     224 / 268 / 335 ps       263 / 269 / 275 ps    111 ps 2,355   11
+fabric_clk  SS     215 / 247 / 381 ps       none                  166 ps 36      8
+fabric_clk  TT     165 / 190 / 296 ps       none                  131 ps 36      8
 =========== ====== ======================== ===================== ====== ======= ======
 
 Skew is the largest minus the smallest insertion delay over every sink of
@@ -181,7 +181,9 @@ lockup latch there. The tester must clock both domains together in shift,
 and hold ``core_rst_n`` and ``fabric_rst_n`` high for the whole shift. The
 shift constraints therefore set no hold requirement on the two reset pins.
 After a capture, ``scan_en`` reaches its 15,430 SE pins through a tree of
-911 buffers within the shift period (``make scan-enable``).
+918 buffers, 57 deep. At SS it arrives at most 7.3 ns after the clock edge,
+4.4 ns of that outside the block, with 2.8 ns of setup and 90 ps of hold to
+spare, and at FF with 25 ps of hold (``make scan-enable``).
 
 Not checked
 -----------

@@ -462,7 +462,7 @@ Size
 
 The plan estimated about 50,000 placed cells, 57,000 by the unit estimates
 below once the register file was corrected to 7,500. The block places
-107,787 cells and nine SRAMs at run 17 (runs, ninth pass), so the planned
+107,794 cells and nine SRAMs at run 18 (runs, tenth pass), so the planned
 size is now about 108,000 placed cells, the sum of the units as measured.
 ``make cell-count`` counts the final netlist by unit. A cell whose instance
 path names a unit belongs to it. Synthesized logic keeps no path in the
@@ -476,21 +476,21 @@ placement, slew, wire-length and port buffering.
 =================== ======== ====== ===== ====== ===== ====== ===== ======= =====
 unit                estimate flops  gates logic  hold  repair clock total   ratio
 =================== ======== ====== ===== ====== ===== ====== ===== ======= =====
-venc_pix_in         1,500    65     0     229    228   96     0     618     0.41
+venc_pix_in         1,500    65     0     229    232   97     0     623     0.42
 venc_tile_buf       2,500    539    0     1,932  201   328    0     3,000   1.20
-venc_down           4,000    776    0     3,272  424   123    0     4,595   1.15
-venc_seq            2,000    159    0     341    22    35     0     557     0.28
-venc_upsample       12,000   3,437  0     33,544 63    2,330  0     39,374  3.28
-lanes               14,000   1,319  0     16,453 370   1,012  0     19,154  1.37
-venc_coef_queue     1,500    763    0     2,809  234   220    0     4,026   2.68
-venc_coder          9,000    1,958  64    8,834  169   794    0     11,819  1.31
+venc_down           4,000    776    0     3,272  424   138    0     4,610   1.15
+venc_seq            2,000    159    0     341    22    37     0     559     0.28
+venc_upsample       12,000   3,437  0     33,544 63    2,369  0     39,413  3.28
+lanes               14,000   1,319  0     16,453 370   911    0     19,053  1.36
+venc_coef_queue     1,500    763    0     2,809  234   224    0     4,030   2.69
+venc_coder          9,000    1,958  64    8,834  169   796    0     11,821  1.31
 venc_pack           3,000    363    0     3,418  17    201    0     3,999   1.33
-registers           7,500    5,597  146   6,160  5,010 731    0     17,644  2.35
-encoder glue                 238    0     244    25    45     0     552
-reset synchronizers          8      0     4      16    11     0     39
+registers           7,500    5,597  146   6,160  5,010 767    0     17,680  2.36
+encoder glue                 238    0     244    25    47     0     554
+reset synchronizers          8      0     4      19    11     0     42
 scan ports                   0      0     0      0     19     0     19
 clock tree                   0      0     0      0     7      2,384 2,391
-all                 57,000   15,222 210   77,240 6,779 5,952  2,384 107,787 1.89
+all                 57,000   15,222 210   77,240 6,786 5,952  2,384 107,794 1.89
 =================== ======== ====== ===== ====== ===== ====== ===== ======= =====
 
 Flops include the two lockup latches, and logic includes the tie cells. The
@@ -512,7 +512,7 @@ filter is one of four constant kernels, so each product is built from up to
 eight signed power-of-two terms that the kernel setting selects, summed in
 carry-save form at 28 bits.
 
-The register file (``registers``, 2.35 times) keeps a plane's quantizer set
+The register file (``registers``, 2.36 times) keeps a plane's quantizer set
 three times. The shadow set (20 entries of step, reciprocal, dead zone and
 offset, 1,300 flops), the two saved copies that the tile buffer pairs point
 at (2,668 flops with kernel and tag) and the copy that the up pass reads
