@@ -76,6 +76,12 @@ global route 17           Ninth pass                         global route     me
 detailed route 17         Ninth pass                         detailed route   --              --        --       0         --
 ECO 17                    Ninth pass                         ECO              +10.2 / 0       +5.6      --       --        --
 ninth pass 17             Ninth pass                         GDS, sign-off    +13.2 / 0       +5.5      0        0         14,977
+placement 18              Tenth pass                         placement        -1.0 / -0.001   --        --       --        --
+clock tree 18             Tenth pass                         clock tree       -67.8 / -8.75   +7.8      --       --        --
+global route 18           Tenth pass                         global route     met             +5.1      0        --        --
+detailed route 18         Tenth pass                         detailed route   --              --        --       0         --
+ECO 18                    Tenth pass                         ECO              +5.1 / 0        +5.2      --       --        --
+tenth pass 18             Tenth pass                         GDS, sign-off    +14.5 / 0       +5.3      0        0         14,978
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -117,4 +123,9 @@ shift step, and ECO 16 gives the ECO's own extraction after its 45 swaps. Run
 17 is one ``make signoff`` from a clean checkout at commit 46375d2, and
 gave SIGNOFF PASS with every own check passing. Clock tree 17's hold is
 from before the shift step, and ECO 17 gives the ECO's own extraction
-after its 59 swaps.
+after its 59 swaps. Run 18 is one ``make signoff`` from a clean checkout at commit d1577e8,
+and gave SIGNOFF PASS with every own check passing, the new reports
+included. Its databases through the clock tree equal run 17's, so
+placement 18 and clock tree 18 repeat run 17's figures; the ``scan_en``
+hold repair follows. ECO 18 gives the ECO's own extraction after its 70
+swaps.

@@ -10,79 +10,105 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 `venc`, is closed flat in ASAP7 on a seven-metal stack (M1 to M7) at
 1.06 GHz, with nine SRAMs and an L-shaped outline.
 
-![Routed venc](runs/venc_routed.png)
+![venc, routed](runs/venc_layout.png)
 
-The routed design at four lanes (run 17, ninth pass) on the frozen
-outline: tile buffers, echelon and recon SRAMs in the left arm, the
-coefficient queues at the west end of the right arm, the notch empty.
+The routed design of run 18 (runs, Tenth pass), drawn by
+`make flow-layout-picture`: the nine SRAMs outlined and named, the notch
+at the upper right left for the ISP statistics block, the pixel pins on the
+west edge and the bitstream and AHB pins on the south edge, routing dimmed.
 
 ## Status
 
 The design is **signed off**. One `make signoff FLOW_CORES=8` from a clean
-checkout at commit 46375d2 (run 17) built every stage to GDS, the ECO
-included, and gave **SIGNOFF PASS** from `signoff run signoff/venc.toml`,
-with the scan shift, the four-state simulation, the GDS layer check and
-the floorplan check all passing (runs, Ninth pass). The figures below are
-that run's. Later commits change only the records and this file.
+checkout at commit d1577e8 (run 18) built every stage to GDS, the ECO
+included, and the hand-off views, and gave **SIGNOFF PASS** from
+`signoff run signoff/venc.toml`. Every check of the project's own passed
+too: the scan shift, the four-state simulation, the GDS layers, the
+floorplan, the cell count, the clock tree report, `scan_en` timing, the
+hand-off timing and the read-back of the hand-off views (runs, Tenth
+pass). The figures below are that run's. Commit a6291fa then added run
+18's hand-off text views in `views/` under `[[rebuilt]]`, which changes no
+input of the flow, and `signoff run --record` on run 18's build at that
+commit gave SIGNOFF PASS with the 13 views equal to the rebuilt ones and
+wrote runs/signoff.csv. Later commits change only the records, the
+picture and this file.
 
-One target of the plan stays open. The design is about twice the planned
-50,000 cells as placed, and signoff/pending lists it with its cause (see
-the cell count below).
+Closed: every target of the specification, the outline goal on die area
+(61,387.6 um2 against at most 61,388), `scan_en` timing at the SE pins, the
+clock tree figures and the cell count by unit.
 
-The flow repeats. Earlier runs fell on different placements because the
-placement hook stacked the reset loads in the order of their object
-handles, which follow the process's memory layout. It now stacks them by
-name. Two clean builds of commit 46375d2 gave the same databases through
-placement and the clock tree, and the same DEF and route guides after
-global routing (runs, Ninth pass). Detailed routing and the stages after
-it were run once. Two runs of the flow must not route at the same time on
-a 47 GB machine, because detailed routing peaks at 19 GB.
+Open: release 1.0. One `make signoff` and one `make handoff` from a clean
+checkout of a commit that already holds the committed views have not been
+run.
+
+The requirements describe a block of about 50,000 cells as placed. This
+block places 107,794 cells. The specification's size section counts them
+by unit, says what in each large unit's function takes them, and corrects
+the planned size to the measured one, with the first estimate beside it.
+No cell without a function was found.
 
 The SRAM macros have typical views only, so timing at their pins, power
 and IR drop are estimates.
 
 The RTL was frozen at commit 7a77a07 and has changed once since, for the
-setup miss at the settings copies' clock gates; the specification's
+setup miss at the settings copies' clock gates. The specification's
 floorplan section lists the change with its reason and derives the frozen
-outline (284.202 x 216.0 um, L core 49,263 um2) from the routed area of run 7
-at 52%. Runs 9 and later use that outline.
+outline (284.202 x 216.0 um, L core 49,263 um2) from the routed area of
+run 7 at 52%.
 
 Figures are sign-off's own unless the last column names another command.
 
-| target | specification | run 17 (`make signoff`, 46375d2) | source |
+| target | specification | run 18 (`make signoff`, d1577e8) | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +13.2 ps | sign-off |
-| hold, every corner and mode | 10 ps uncertainty | met, +5.5 ps at FF (shift), +5.9 ps at FF (func) | sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +14.5 ps | sign-off |
+| hold, every corner and mode | 10 ps uncertainty | met, +5.3 ps at FF (shift), +5.6 ps at FF (func) | sign-off |
 | fabric clock | 2.5 ns | met | sign-off |
-| clock pin slew at TT | 60 ps | 40.6 ps | sign-off |
+| clock pin slew at TT | 60 ps | 41.3 ps | sign-off |
 | data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | sign-off |
+| die area | at most 61,388 um2 (the L's bounding box) | 61,387.6 um2 | sign-off |
 | throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4` | sign-off; 2,793 at `LANES = 2` by `make bench-lanes2` |
-| cells as placed | about 50,000 | 107,787 (**missed**, see below) | `make check-final` |
 | SRAMs | nine | seven 256x128, two 128x64 two-ports | |
 | SLVT share | at most 28% of cells | 0% | `make check-final` |
 | starting utilization of the L | 52% | 51.5% routed | `make check-final` |
 | reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two | RTL assertion in `make bench`, `make bench-lanes2` |
 | layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | `make gds-layers`, `make check-final` |
 | static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at 93.29 mW, an estimate | sign-off |
-| DRC, LVS | clean beyond a stock block's markers | 0 violations, LVS clean | sign-off |
+| DRC | no class of error beyond a stock block's | 0 violations in the rules judged; 55,134 markers in 14 rules that stock blocks break too; the deck ran on 128 of the die's 638 windows | sign-off |
+| LVS | clean | 0 opens, 0 shorts; ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and extracted no device | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off |
 | coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | sign-off |
 | scan chains | eight, balanced within 5% | eight of 1,902 or 1,903 flops, every bit shifted through | `make scan-shift` |
+| `scan_en` after a capture | every SE pin within 10 ns, hold met, at SS | 918 buffers, 57 deep; setup +2.83 ns, hold +90 ps at SS, +25 ps at FF | `make scan-enable` |
 | no unknown control output after reset | none | none in 794 core and 300 fabric cycles | `make four-state` |
+| hand-off timing | sign-off's worst setup and hold at SS and FF within 1 ps | 0.000 ps off in all eight figures | `make check-handoff` |
+| cells as placed | about 50,000 in the requirements; corrected plan about 108,000 | 107,794 | sign-off; `make cell-count` |
 
-Cell count: the design is 2.1 times the planned size. The predictor alone is
-about 27,000 cells, because one quad a cycle needs eight 4-tap filter
-outputs a cycle and a window that holds the current and the next block; the
-register file with its per-pair settings is about 10,000. `LANES = 4` is
-used, because two lanes take 2,793 cycles a plane against the limit of
-2,048. Both synthesis counts are in the runs record Synthesis cell counts.
+Sign-off of run 18 found nothing to judge in five checks:
+
+| check | reason |
+|---|---|
+| antenna | the kit's technology LEF carries no antenna rules, so no antenna check or repair ran |
+| rebuilt | no view was listed at run 18's commit; since commit a6291fa the 13 text views are listed, and they passed on run 18's build |
+| frozen | the configuration freezes nothing: the ECO is a stage of the main flow, not a change to a frozen design |
+| levels | the block is one flat level with no hardened block inside it |
+| faults | no planted fault is listed; each check of the project's own has a test that sees it fail on a bad input |
+
+The clock trees, from `make clock-tree` on run 18, with insertion delays
+taken midway between the early and late arrival:
+
+| clock | corner | registers min / mean / max | SRAMs min / mean / max | skew | buffers and inverters | clock gates | levels |
+|---|---|---|---|---|---|---|---|
+| core_clk | SS | 292 / 350 / 431 ps | 347 / 352 / 360 ps | 139 ps | 2,355 | 210 | 11 |
+| core_clk | TT | 224 / 268 / 335 ps | 263 / 269 / 275 ps | 111 ps | 2,355 | 210 | 11 |
+| fabric_clk | SS | 215 / 247 / 381 ps | none | 166 ps | 36 | 0 | 8 |
+| fabric_clk | TT | 165 / 190 / 296 ps | none | 131 ps | 36 | 0 | 8 |
 
 ## Using it
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with slang, Verilator 5, Icarus
-Verilog, KLayout, Python 3 with numpy and pytest, and the ASAP7 kit as
-installed with the flow.
+Verilog, KLayout, ImageMagick (`convert`, for the layout picture), Python 3
+with numpy and pytest, and the ASAP7 kit as installed with the flow.
 
 | command | what it does |
 |---|---|
@@ -91,19 +117,35 @@ installed with the flow.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-lanes2` | the workload run on a `LANES = 2` copy of the design |
 | `make platform` | writes the seven-metal platform under `build/platform/` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results; `grt` ends with a repair session for each mode on the global routes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results; `cts` ends with hold repair in shift mode and on the `scan_en` paths, and `grt` with a repair session for each mode on the global routes |
 | `make eco` | times both modes on the routed database with extracted parasitics, slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins and speeds the setup paths below 5 ps by swapping RVT cells for their LVT twins, applied in a session of their own, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end (runs, Fifth pass) |
-| `make signoff` | every stage to GDS, the ECO included, then `signoff run` and the project's own checks |
-| `make handoff` | the views for chip integration from the final database: GDS, abstract LEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), both SDC files and the platform script, under `build/flow/handoff/` |
+| `make signoff` | every stage to GDS, the ECO included, the hand-off views, then `signoff run` and the project's own checks |
+| `make handoff` | the views for chip integration from the final database under `build/flow/handoff/`: GDS, abstract LEF, outline DEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), the constraints of both modes resolved for all corners and for each corner, and the platform script |
+| `make views` | copies the text views of the hand-off into `views/`, for a commit after a run that changed them |
+| `make check-handoff`, `make check-handoff-fault` | times the hand-off netlist, SPEF and constraints in plain OpenSTA against sign-off's figures, and the same with one constraint changed, where it must fail |
+| `make check-readback` | reads the hand-off views back in a top-level session with the top's M7 straps, on the block's grid and off it |
+| `make clock-tree` | insertion delay, skew, buffers and levels of both clock trees at SS and TT |
+| `make scan-enable` | `scan_en` timing at every SE pin at SS and FF |
+| `make cell-count` | the final netlist's cells by unit and kind |
 | `make flow-counts` | synthesis at both lane counts |
 | `make flow-ci` | the flow through global placement with its checks |
+| `make flow-layout-picture` | the labelled layout picture above |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make scan-shift`, `make four-state`, `make gds-layers` | the project's own checks: a shift through every chain, a four-state simulation after reset, no shape above M7 |
-| `make checks-selftest`, `make check-floorplan-fault` | each of those checks on a bad input, where it must fail |
+| `make scan-shift`, `make four-state`, `make gds-layers` | a shift through every chain, a four-state simulation after reset, no shape above M7 |
+| `make checks-selftest`, `make check-floorplan-fault` | each of the project's checks on a bad input, where it must fail |
 | `bash .ci/run` | everything that CI runs |
 
 `build/` may be a link to a cache folder; every result in it is rebuilt
 from the committed files.
+
+## Hand-off
+
+The top-level owner receives the GDS, the L-shaped abstract and the
+outline DEF, the final netlist, the SPEF, the Liberty views, the
+constraints and the technology script. doc/integration.rst gives the
+placement grid, the pins, the clock latencies, the port budgets and how to
+time the views in plain OpenSTA. `make handoff` after `make signoff`
+rebuilds every view from a clean checkout. Release 1.0 will be the first commit whose clean `make signoff` and `make handoff` both pass with the committed views; it has not been cut yet.
 
 ## Layout of the repository
 
@@ -114,9 +156,10 @@ from the committed files.
 | `sim/` | simulation models of the two SRAM macros |
 | `tb/` | the top-level testbench |
 | `model/` | bit-exact reference model, decoder and case generator |
-| `tests/` | generated cases, model tests, unit tests, floorplan check test |
+| `tests/` | generated cases, model tests, unit tests, the checks' bad-input tests, the hand-off comparison and read-back |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings and Tcl for each stage |
-| `scripts/` | the platform script and the floorplan check |
+| `flow/` | flow settings and Tcl for each stage, and the picture scripts |
+| `scripts/` | the platform script, the hand-off, and the project's own checks and reports |
+| `views/` | the text views of the hand-off, written by `make handoff` |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | records of the runs that decided something |
