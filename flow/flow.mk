@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place cts grt route final gds flow-gds eco check-final handoff views check-handoff check-handoff-fault clock-tree scan-enable check-readback flow-counts flow-picture flow-route-picture flow-layout-picture flow-ci check-floorplan check-floorplan-fault
+.PHONY: platform synth floorplan place cts grt route final gds flow-gds eco check-final handoff views release-manifest check-handoff check-handoff-fault clock-tree scan-enable check-readback flow-counts flow-picture flow-route-picture flow-layout-picture flow-ci check-floorplan check-floorplan-fault
 
 # Build the seven-metal platform
 platform: $(FLOW_PLATFORM)/config.mk
@@ -111,6 +111,13 @@ HANDOFF_TEXT_VIEWS = venc.lef venc_outline.def venc_SS.lib venc_TT.lib venc_FF.l
 views:
 	mkdir -p views
 	cd $(FLOW_HANDOFF) && cp $(HANDOFF_TEXT_VIEWS) $(CURDIR)/views/
+
+# List the size, checksum and GDS layers of every hand-off view for the release record
+RELEASE_MANIFEST ?= runs/release_manifest.rst
+
+release-manifest:
+	$(or $(PYTHON_EXE),python3) scripts/release_manifest.py $(FLOW_HANDOFF) $(RELEASE_MANIFEST) \
+		--commit $$(git rev-parse --short HEAD) --layers $(FLOW_PLATFORM)/KLayout/asap7.lyp
 
 # Time the hand-off netlist, parasitics and constraints in plain OpenSTA against sign-off's figures
 check-handoff:

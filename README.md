@@ -121,6 +121,7 @@ with numpy and pytest, and the ASAP7 kit as installed with the flow.
 | `make eco` | times both modes on the routed database with extracted parasitics, slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins and speeds the setup paths below 5 ps by swapping RVT cells for their LVT twins, applied in a session of their own, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end (runs, Fifth pass) |
 | `make signoff` | every stage to GDS, the ECO included, the hand-off views, then `signoff run` and the project's own checks |
 | `make handoff` | the views for chip integration from the final database under `build/flow/handoff/`: GDS, abstract LEF, outline DEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), the constraints of both modes resolved for all corners and for each corner, and the platform script |
+| `make release-manifest` | sizes, checksums and GDS layers of the hand-off views, into runs/release_manifest.rst |
 | `make views` | copies the text views of the hand-off into `views/`, for a commit after a run that changed them |
 | `make check-handoff`, `make check-handoff-fault` | times the hand-off netlist, SPEF and constraints in plain OpenSTA against sign-off's figures, and the same with one constraint changed, where it must fail |
 | `make check-readback` | reads the hand-off views back in a top-level session with the top's M7 straps, on the block's grid and off it |
@@ -145,7 +146,36 @@ outline DEF, the final netlist, the SPEF, the Liberty views, the
 constraints and the technology script. doc/integration.rst gives the
 placement grid, the pins, the clock latencies, the port budgets and how to
 time the views in plain OpenSTA. `make handoff` after `make signoff`
-rebuilds every view from a clean checkout. Release 1.0 will be the first commit whose clean `make signoff` and `make handoff` both pass with the committed views; it has not been cut yet.
+rebuilds every view from a clean checkout.
+
+## Release 1.0
+
+Release 1.0 is the hand-off of this block at the figures above. It
+contains:
+
+| view | file under `build/flow/handoff/base/` | committed copy |
+|---|---|---|
+| layout | `venc.gds` | none |
+| abstract and outline | `venc.lef`, `venc_outline.def` | `views/` |
+| final netlist and parasitics | `venc.v`, `venc.spef` | none |
+| timing views at SS, TT and FF | `venc_SS.lib`, `venc_TT.lib`, `venc_FF.lib` | `views/` |
+| constraints of `func` and `shift`, for all corners and for each | `venc_func*.sdc`, `venc_shift*.sdc` | `views/` |
+| technology script | `make_platform.tcl` | `scripts/` |
+
+To rebuild the release, check out the release commit into a fresh folder
+with an empty `build/` and run:
+
+```
+make signoff FLOW_CORES=8
+make handoff
+make release-manifest
+```
+
+The flow repeats exactly at a fixed thread count, so the views then equal
+the committed ones, which `signoff run` compares under `[[rebuilt]]`.
+`make release-manifest` writes the size and SHA-256 checksum of every view
+and the GDS layers with their shape counts to runs/release_manifest.rst,
+for a comparison with the released record.
 
 ## Layout of the repository
 
