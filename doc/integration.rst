@@ -38,6 +38,13 @@ and the others        times (six files)
 The GDS, the netlist and the SPEF are not committed. The release record
 gives their sizes and checksums.
 
+OpenSTA reports 950 drivers without parasitics in the SPEF. None of them
+drives a load. They are 606 dummy clock-load inverters that the tree builder
+leaves without an output net, 320 SRAM data outputs whose bits the design
+does not use (the upper 4 bits of each 16-bit sample container, and 80 bits
+of each reconstruction word) and 24 unused inputs (the same 4 bits of each
+pixel container, ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``).
+
 Outline and placement grid
 --------------------------
 
@@ -134,17 +141,39 @@ others         own    40% of period
 ============== ====== ===============
 
 The Liberty views are written without the driving cell, because your cells
-drive the pins. They model the functional mode only, so ``scan_in``,
-``scan_en`` and ``test_mode`` have no arcs there, and ``scan_en`` presents
-20.8 fF. Both resets appear as setup arcs, while the constraints bound them by a
+drive the pins. They model the functional mode only. ``scan_en`` and
+``test_mode`` have no arcs there, and ``scan_in`` carries only the setup and
+hold checks of the first scan flop of each chain. ``scan_en`` presents
+0.6 to 0.7 fF, since it enters a buffer tree at the pin, and ``test_mode``
+14.1 to 14.5 fF. Both resets appear as setup arcs, while the constraints bound them by a
 maximum delay instead (``core_rst_n`` to one core period, and
 ``fabric_rst_n`` into the core clock to 1,000 ps plus one core period). Time the views with
 propagated clocks.
 
-Each output's clock-to-output arc in the views reads 1% to 4% above the flat
-netlist's in a top-level session (the read-back in ``tests/integration``),
-because the view's pin capacitance repeats the load that its table already
-holds.
+``make check-readback`` reads each corner's view back in a top-level session
+and compares it with the flat netlist, SPEF and functional SDC timed at the
+same corner. A setup or clock-to-output arc fails if it differs from the flat
+netlist's by more than 5%, and a hold arc fails if it is more than 5% or 3 ps
+below it, whichever is larger. The views give these figures:
+
+====== ===== ==== ====== ===================================
+corner setup hold output clock-to-output above flat netlist
+====== ===== ==== ====== ===================================
+SS     234   230  238    1.8% to 4.1% (10 to 15 ps)
+TT     234   230  238    1.6% to 3.4% (7 to 10 ps)
+FF     234   230  238    1.5% to 2.9% (5 to 7 ps)
+====== ===== ==== ====== ===================================
+
+The counts take the rise and fall tables of each arc separately, and
+``core_rst_n`` has no hold arc because the constraints set no hold
+requirement on it. The setup and hold arcs match the flat netlist to within
+0.01 ps at every corner. The clock-to-output tables already include the
+constraints' 4 fF output load, so your own load adds to it and the arcs read
+high. The views carry the late clock-to-output only. At FF the earliest output
+change in the flat netlist comes 6 to 15 ps before its latest, and up to
+21 ps before the view's arc with the 4 fF counted twice. Leave that margin
+for hold at your registers that the block's outputs reach, or time the
+block flat.
 
 To time the netlist in plain OpenSTA as sign-off does:
 

@@ -144,6 +144,7 @@ scan-enable:
 	done; exit $$failed
 
 # Read the hand-off views back in a top-level session, on the grid and off it
+# Each corner's timing view is compared with the flat netlist timed at that corner.
 check-readback:
 	PLATFORM_DIR=$(FLOW_PLATFORM) VENC_VIEWS=$(FLOW_HANDOFF) READBACK_WORK=$(FLOW_WORK)/integration \
 		bash tests/integration/run.sh

@@ -1,9 +1,16 @@
-# Flat port timing at SS
+# Flat port timing at one corner
 
 set platform $::env(PLATFORM_DIR)
 set views $::env(VENC_VIEWS)
-set table $::env(READBACK_TIMING)
+set corner [expr {[info exists ::env(READBACK_CORNER)] ? $::env(READBACK_CORNER) : "SS"}]
+set work [expr {[info exists ::env(READBACK_WORK)] ? $::env(READBACK_WORK) : "build/integration"}]
+set table $work/flat_$corner.txt
 set sdc_file [expr {[info exists ::env(VENC_SDC)] ? $::env(VENC_SDC) : "$views/venc_func.sdc"}]
+set templates {SS WC_NLDM_LIB_FILES_T TT TC_NLDM_LIB_FILES_T FF BC_NLDM_LIB_FILES_T}
+if {![dict exists $templates $corner]} {
+    puts "FAIL flat timing: unknown corner $corner, expected one of [dict keys $templates]"
+    exit 1
+}
 foreach file [list $views/venc.v $views/venc.spef $sdc_file $platform/config.mk] {
     if {![file readable $file]} {
         puts "FAIL flat timing: $file can't be read"
@@ -11,14 +18,17 @@ foreach file [list $views/venc.v $views/venc.spef $sdc_file $platform/config.mk]
     }
 }
 
-# Read the SS libraries, both threshold voltages, as the timing view did
+# Read the corner's libraries, both threshold voltages, as the timing view did
+# The SRAM and register file have one typical view, which the hand-off also reads at every corner.
 set handle [open $platform/config.mk]
 set config [read $handle]
 close $handle
-if {![regexp "export WC_NLDM_LIB_FILES_T\\s*=((?:\[^\\n\]*\\\\\\n)*\[^\\n\]*)" $config -> list]} {
-    puts "FAIL flat timing: no SS Liberty list in $platform/config.mk"
+set variable [dict get $templates $corner]
+if {![regexp "export $variable\\s*=((?:\[^\\n\]*\\\\\\n)*\[^\\n\]*)" $config -> list]} {
+    puts "FAIL flat timing: no $variable Liberty list for $corner in $platform/config.mk"
     exit 1
 }
+puts "flat timing: $corner libraries from $variable"
 foreach vt {L R} {
     foreach template [string map [list "\\\n" " "] $list] {
         read_liberty [string map [list {$(LIB_DIR)} $platform/lib/NLDM PLACEHOLDER $vt] $template]
@@ -96,7 +106,7 @@ read_spef $views/venc.spef
 
 # Time every output with the constraints' load
 # The view's clock-to-output is the latest arrival at the port from each clock's rising edge, the
-# clock network included.
+# clock network included. The view has no early clock-to-output, so only the latest is taken.
 sta::worst_slack_cmd max
 set rows {}
 set out_count 0
@@ -130,12 +140,13 @@ foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
 puts "flat timing: $out_count outputs, [llength $rows] clock-to-output times"
 
 # Launch every data input at time zero from a virtual twin of each clock
-# The view's setup on a port is the worst over its capture registers of the data arrival, less the
-# capture clock's latency, plus the register's own setup time. Clock uncertainty is not in it. The
-# launch clock is virtual, so that no exception between the two clocks applies, as none applies to
-# the unclocked launch from which the view is made, and it has the capture clock's period, so that
-# every launch is at time zero. The output load stays, since no input reaches a register through an
-# output net.
+# The view's setup on a port is the worst over its capture registers of the latest data arrival,
+# less the capture clock's latency, plus the register's own setup time. Its hold is the worst of the
+# capture clock's latency, less the earliest data arrival, plus the register's hold time. Clock
+# uncertainty is in neither. The launch clock is virtual, so that no exception between the two
+# clocks applies, as none applies to the unclocked launch from which the view is made, and it has
+# the capture clock's period, so that every launch and every hold edge is at time zero. The output
+# load stays, since no input reaches a register through an output net.
 set inputs {}
 foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
     if {$port ni $clock_ports} {
@@ -143,38 +154,41 @@ foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
     }
 }
 set in_count [llength $inputs]
-set setup_count 0
+set counts {setup 0 hold 0}
 foreach clock $clocks {
     create_clock -name launch_$clock -period [get_property [get_clocks $clock] period]
     set_input_delay 0 -clock launch_$clock [get_ports $inputs]
 
-    # Find each input's worst setup requirement at this clock
+    # Find each input's worst setup and hold requirement at this clock
     foreach port $inputs {
-        foreach edge {rise fall} {
-            set worst {}
-            set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay max \
-                -group_path_count 1000000 -endpoint_path_count 1]
-            foreach end $ends {
-                set target [$end target_clk]
-                if {[$end is_unconstrained] || $target eq "NULL" || [get_name $target] ne $clock} {
-                    continue
+        foreach {kind delay sign} {setup max 1 hold min -1} {
+            foreach edge {rise fall} {
+                set worst {}
+                set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay \
+                    -group_path_count 1000000 -endpoint_path_count 1]
+                foreach end $ends {
+                    set target [$end target_clk]
+                    if {[$end is_unconstrained] || $target eq "NULL" || [get_name $target] ne $clock} {
+                        continue
+                    }
+                    set margin [sta::time_sta_ui [expr {$sign * ([$end data_arrival_time] - [$end target_clk_delay]) + [$end margin]}]]
+                    if {$worst eq "" || $margin > $worst} {
+                        set worst $margin
+                    }
                 }
-                set margin [sta::time_sta_ui [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]]
-                if {$worst eq "" || $margin > $worst} {
-                    set worst $margin
+                if {$worst ne ""} {
+                    lappend rows [list $kind $port $clock $edge [format %.5f $worst] 0]
+                    dict incr counts $kind
                 }
-            }
-            if {$worst ne ""} {
-                lappend rows [list setup $port $clock $edge [format %.5f $worst] 0]
-                incr setup_count
             }
         }
     }
     unset_input_delay -clock launch_$clock [get_ports $inputs]
 }
-puts "flat timing: $in_count data inputs, $setup_count setup requirements"
+puts "flat timing: $in_count data inputs, [dict get $counts setup] setup and [dict get $counts hold] hold requirements"
 
 # Write the table
+file mkdir $work
 set handle [open $table w]
 puts $handle "# kind port clock edge value_ps load_fF"
 foreach row $rows {

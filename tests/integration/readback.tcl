@@ -94,12 +94,244 @@ proc folded {names} {
     return [lsort -dictionary [concat $found $singles]]
 }
 
-set platform [setting PLATFORM_DIR /var/cache/venc-release7/platform/asap7_m7]
+# Give the verdict and stop
+proc finish {} {
+    if {$::failures} {
+        puts "FAIL: $::failures of $::items items"
+        exit 1
+    }
+    puts "PASS: $::items items"
+    exit 0
+}
+
+# Evaluate a one-axis table at a load, straight on past its ends
+proc at_load {index values load} {
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $load > [lindex $index $i+1]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index $i+1]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values $i+1]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# Read a timing view's library name, first line, arcs and pin capacitances
+# Every line of the view must be a group, an attribute or a closing brace.
+proc read_view {item file} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set stack {}
+    set unparsed {}
+    set library ""
+    set arcs {}
+    set pin_caps {}
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^/\*.*\*/$} $line]} {
+            continue
+        }
+        if {[regexp {^(\w+)\s*\((.*)\)\s*\{$} $line -> group argument]} {
+            lappend stack [list $group [string trim $argument {" }]]
+            if {$group eq "library"} {
+                set library [lindex $stack end 1]
+            } elseif {$group eq "timing"} {
+                set arc [dict create]
+            }
+        } elseif {$line eq "\}"} {
+            set closed [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            if {[lindex $closed 0] eq "timing" && [lindex $stack end 0] eq "pin"} {
+                dict set arc pin [lindex $stack end 1]
+                lappend arcs $arc
+            }
+        } elseif {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$} $line -> attribute value]} {
+            set context [lindex $stack end 0]
+            if {$context eq "timing" && $attribute in {related_pin timing_type}} {
+                dict set arc $attribute $value
+            } elseif {$context eq "pin" && $attribute eq "capacitance"} {
+                dict set pin_caps [lindex $stack end 1] $value
+            }
+        } elseif {[regexp {^(\w+)\s*\((.*)\)\s*;$} $line -> attribute value]} {
+            set context [lindex $stack end 0]
+            if {[lindex $stack end-1 0] eq "timing" && $attribute in {index_1 values}} {
+                dict set arc $context $attribute [lmap item [split [string map {\" ""} $value] ,] {string trim $item}]
+            }
+        } else {
+            lappend unparsed $number
+        }
+    }
+    if {[llength $unparsed] || [llength $stack]} {
+        give_up $item "[llength $unparsed] lines of $file not parsed[some $unparsed][expr {[llength $stack] ? ", unbalanced braces" : ""}]"
+    }
+    return [list $library [lindex $lines 0] $arcs $pin_caps]
+}
+
+# Read the flat netlist's port timing
+proc read_flat {item file} {
+    set handle [open $file]
+    set flat {}
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} {
+            continue
+        }
+        if {[llength $line] != 6 || ![string is double -strict [lindex $line 4]]} {
+            close $handle
+            give_up $item "unparsed line in $file: $line"
+        }
+        lassign $line kind port clock edge value load
+        dict set flat [list $kind $port $clock $edge] [list $value $load]
+    }
+    close $handle
+    return $flat
+}
+
+# Compare one corner's timing view with the flat netlist
+proc compare_corner {corner view table} {
+    puts "---- $corner timing view $view"
+    set missing [lmap file [list $view $table] {expr {[file readable $file] ? [continue] : $file}}]
+    if {[llength $missing]} {
+        give_up "$corner files" "[llength $missing] files can't be read[some $missing]"
+    }
+
+    # Check that the view names its own corner
+    lassign [read_view "$corner view" $view] library first_line arcs pin_caps
+    set flat [read_flat "$corner flat" $table]
+    set named [expr {$library eq "venc_$corner" && [string match "*at the $corner corner*" $first_line]}]
+    report $named "$corner view" "library $library, first line \"$first_line\", [llength $arcs] arcs"
+
+    # Pair every setup, hold and clock-to-output arc of the view with the flat netlist
+    # A clock-to-output table is read at the constraints' load plus the port's own capacitance, which
+    # is the load that its driver saw in the flat session. The table already holds that load once,
+    # so these arcs read high by the delay of the load. The clock pins' insertion delay arcs are
+    # not compared, and an arc of any other type fails the coverage.
+    set compared {}
+    set missing {}
+    set differences {}
+    foreach arc $arcs {
+        set pin [dict get $arc pin]
+        set type [dict get $arc timing_type]
+        switch -- $type {
+            setup_rising {
+                set pairs {rise rise_constraint fall fall_constraint}
+                set kind setup
+            }
+            hold_rising {
+                set pairs {rise rise_constraint fall fall_constraint}
+                set kind hold
+            }
+            rising_edge {
+                set pairs {rise cell_rise fall cell_fall}
+                set kind output
+            }
+            min_clock_tree_path - max_clock_tree_path {
+                continue
+            }
+            default {
+                lappend missing "$pin $type arc not compared"
+                continue
+            }
+        }
+        set clock [dict get $arc related_pin]
+        foreach {edge table_name} $pairs {
+            set key [list $kind $pin $clock $edge]
+            if {![dict exists $arc $table_name values]} {
+                lappend missing "$pin $table_name"
+                continue
+            }
+            if {![dict exists $flat $key]} {
+                lappend missing "$pin $kind $edge from $clock in the flat netlist"
+                continue
+            }
+            lassign [dict get $flat $key] flat_value load
+            if {$kind eq "output"} {
+                set view_value [at_load [dict get $arc $table_name index_1] [dict get $arc $table_name values] \
+                    [expr {$load + [dict get $pin_caps $pin]}]]
+            } else {
+                set view_value [lindex [dict get $arc $table_name values] 0]
+            }
+            set percent [expr {100.0 * ($view_value - $flat_value) / max(abs($flat_value), 1e-9)}]
+            dict set compared $key 1
+            lappend differences [list $kind $percent [expr {$view_value - $flat_value}] $pin $edge $clock $view_value $flat_value]
+        }
+    }
+    dict for {key value} $flat {
+        if {![dict exists $compared $key]} {
+            lappend missing "[join $key { }] not in the view"
+        }
+    }
+
+    # Allow the setup and clock-to-output arcs 5% either way
+    foreach kind {setup output} {
+        set rows [lmap row $differences {expr {[lindex $row 0] eq $kind ? $row : [continue]}}]
+        set count [llength $rows]
+        if {!$count} {
+            report 0 "$corner $kind" "no arcs compared"
+            continue
+        }
+        set percents [lsort -real [lmap row $rows {expr {abs([lindex $row 1])}}]]
+        set bins {}
+        foreach limit {0.01 0.1 1 5} {
+            lappend bins "[llength [lmap value $percents {expr {$value <= $limit ? $value : [continue]}}]] within $limit%"
+        }
+        set over [llength [lmap value $percents {expr {$value > 5.0 ? $value : [continue]}}]]
+        set by_percent [lsort -real -index 1 $rows]
+        set by_difference [lsort -real -index 2 $rows]
+        set range [format "%+.4f%% to %+.4f%%, %+.2f to %+.2f ps" [lindex $by_percent 0 1] [lindex $by_percent end 1] \
+            [lindex $by_difference 0 2] [lindex $by_difference end 2]]
+        set worst [lindex [lsort -real -decreasing -index 0 [lmap row $rows {list [expr {abs([lindex $row 1])}] {*}$row}]] 0]
+        lassign $worst size kind percent difference pin edge clock view_value flat_value
+        report [expr {$over == 0}] "$corner $kind" [format "%d arcs, %s, view less flat %s, worst %+.4f%% (%s %s from %s, view %.2f ps, flat %.2f ps), %d over 5%%" \
+            $count [join $bins ", "] $range $percent $pin $edge $clock $view_value $flat_value $over]
+    }
+
+    # Allow the hold arcs no more than 5% or 3 ps below the flat netlist, whichever is larger
+    # A hold requirement that is too small hides a hold miss at the top, while one that is too large
+    # only costs the top some delay, so only the optimistic side fails. The 3 ps floor keeps the
+    # rule from tightening to a fraction of a picosecond on the requirements near zero.
+    set rows [lmap row $differences {expr {[lindex $row 0] eq "hold" ? $row : [continue]}}]
+    set count [llength $rows]
+    if {!$count} {
+        report 0 "$corner hold" "no arcs compared"
+    } else {
+        set optimistic {}
+        foreach row $rows {
+            lassign $row kind percent difference pin edge clock view_value flat_value
+            if {$difference < -max(0.05 * abs($flat_value), 3.0)} {
+                lappend optimistic "$pin $edge"
+            }
+        }
+        set sorted [lsort -real -index 2 $rows]
+        set within [llength [lmap row $rows {expr {abs([lindex $row 2]) <= 0.01 ? $row : [continue]}}]]
+        lassign [lindex $sorted 0] kind low_percent low_difference pin edge clock view_value flat_value
+        set high_difference [lindex $sorted end 2]
+        report [expr {![llength $optimistic]}] "$corner hold" [format "%d arcs, %d within 0.01 ps, view less flat %+.2f to %+.2f ps, lowest %+.4f%% (%s %s from %s, view %.2f ps, flat %.2f ps), %d optimistic beyond 5%% or 3 ps%s" \
+            $count $within $low_difference $high_difference $low_percent $pin $edge $clock $view_value $flat_value [llength $optimistic] [some $optimistic]]
+    }
+    report [expr {![llength $missing]}] "$corner coverage" "[dict size $compared] arcs on both sides, [llength $missing] on one side only[some $missing]"
+}
+
+set platform [setting PLATFORM_DIR build/platform/asap7_m7]
 set views [setting VENC_VIEWS build/flow/handoff/base]
-set timing_table [setting READBACK_TIMING build/integration/flat_SS.txt]
 set work [setting READBACK_WORK build/integration]
+set flat_folder [setting READBACK_FLAT build/integration]
+set checks [setting READBACK_CHECKS "placement timing"]
+set corners [setting READBACK_CORNERS "SS TT FF"]
 file mkdir $work
 puts "---- read-back of $views"
+
+# Compare the timing view of each corner
+# READBACK_LIB_<corner> can name another file in place of the corner's view.
+if {"timing" in $checks} {
+    foreach corner $corners {
+        compare_corner $corner [setting READBACK_LIB_$corner $views/venc_$corner.lib] $flat_folder/flat_$corner.txt
+    }
+}
+if {"placement" ni $checks} {
+    finish
+}
 
 # Placement of the block on the top's strap and row grid
 set die_width [setting READBACK_DIE_WIDTH 400]
@@ -113,7 +345,7 @@ set shift [setting READBACK_SHIFT 0]
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set missing {}
-foreach file [concat $tech_lef $cell_lefs [list $views/venc.lef $views/venc_SS.lib $timing_table]] {
+foreach file [concat $tech_lef $cell_lefs [list $views/venc.lef $views/venc_SS.lib]] {
     if {![file readable $file]} {
         lappend missing $file
     }
@@ -524,156 +756,4 @@ foreach shape $block_shapes {
 }
 report [expr {$straps > 0 && $fed == $straps}] "block straps" "$fed of $straps met by a top strap of their net[some $unfed]"
 
-# Read the timing view's cell
-# Every line of the view must be a group, an attribute or a closing brace.
-set handle [open $views/venc_SS.lib]
-set lines [split [read $handle] "\n"]
-close $handle
-set stack {}
-set unparsed {}
-set arcs {}
-set pin_caps {}
-set number 0
-foreach line $lines {
-    incr number
-    set line [string trim $line]
-    if {$line eq "" || [regexp {^/\*.*\*/$} $line]} {
-        continue
-    }
-    if {[regexp {^(\w+)\s*\((.*)\)\s*\{$} $line -> group argument]} {
-        lappend stack [list $group [string trim $argument {" }]]
-        if {$group eq "timing"} {
-            set arc [dict create]
-        }
-    } elseif {$line eq "\}"} {
-        set closed [lindex $stack end]
-        set stack [lrange $stack 0 end-1]
-        if {[lindex $closed 0] eq "timing" && [lindex $stack end 0] eq "pin"} {
-            dict set arc pin [lindex $stack end 1]
-            lappend arcs $arc
-        }
-    } elseif {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$} $line -> attribute value]} {
-        set context [lindex $stack end 0]
-        if {$context eq "timing" && $attribute in {related_pin timing_type}} {
-            dict set arc $attribute $value
-        } elseif {$context eq "pin" && $attribute eq "capacitance"} {
-            dict set pin_caps [lindex $stack end 1] $value
-        }
-    } elseif {[regexp {^(\w+)\s*\((.*)\)\s*;$} $line -> attribute value]} {
-        set context [lindex $stack end 0]
-        if {[lindex $stack end-1 0] eq "timing" && $attribute in {index_1 values}} {
-            dict set arc $context $attribute [lmap item [split [string map {\" ""} $value] ,] {string trim $item}]
-        }
-    } else {
-        lappend unparsed $number
-    }
-}
-if {[llength $unparsed] || [llength $stack]} {
-    give_up "timing view" "[llength $unparsed] lines of venc_SS.lib not parsed[some $unparsed][expr {[llength $stack] ? ", unbalanced braces" : ""}]"
-}
-
-# Read the flat netlist's port timing
-set handle [open $timing_table]
-set flat {}
-foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string match "#*" $line]} {
-        continue
-    }
-    if {[llength $line] != 6 || ![string is double -strict [lindex $line 4]]} {
-        close $handle
-        give_up "port timing" "unparsed line in $timing_table: $line"
-    }
-    lassign $line kind port clock edge value load
-    dict set flat [list $kind $port $clock $edge] [list $value $load]
-}
-close $handle
-
-# Evaluate a one-axis table at a load, straight on past its ends
-proc at_load {index values load} {
-    set last [expr {[llength $index] - 2}]
-    for {set i 0} {$i < $last && $load > [lindex $index $i+1]} {incr i} {}
-    set x0 [lindex $index $i]
-    set x1 [lindex $index $i+1]
-    set y0 [lindex $values $i]
-    set y1 [lindex $values $i+1]
-    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-}
-
-# Compare every setup and clock-to-output arc of the view with the flat netlist
-# A clock-to-output table is read at the constraints' load plus the port's own capacitance, which
-# is the load that its driver saw in the flat session.
-set compared {}
-set missing {}
-set differences {}
-foreach arc $arcs {
-    set pin [dict get $arc pin]
-    set type [dict get $arc timing_type]
-    if {$type eq "setup_rising"} {
-        set pairs {rise rise_constraint fall fall_constraint}
-        set kind setup
-    } elseif {$type eq "rising_edge"} {
-        set pairs {rise cell_rise fall cell_fall}
-        set kind output
-    } else {
-        continue
-    }
-    set clock [dict get $arc related_pin]
-    foreach {edge table} $pairs {
-        set key [list $kind $pin $clock $edge]
-        if {![dict exists $arc $table values]} {
-            lappend missing "$pin $table"
-            continue
-        }
-        if {![dict exists $flat $key]} {
-            lappend missing "$pin $kind $edge from $clock in the flat netlist"
-            continue
-        }
-        lassign [dict get $flat $key] flat_value load
-        if {$kind eq "setup"} {
-            set view_value [lindex [dict get $arc $table values] 0]
-        } else {
-            set view_value [at_load [dict get $arc $table index_1] [dict get $arc $table values] \
-                [expr {$load + [dict get $pin_caps $pin]}]]
-        }
-        set percent [expr {100.0 * ($view_value - $flat_value) / max(abs($flat_value), 1e-9)}]
-        dict set compared $key 1
-        lappend differences [list $percent $pin $kind $edge $clock $view_value $flat_value]
-    }
-}
-dict for {key value} $flat {
-    if {![dict exists $compared $key]} {
-        lappend missing "[join $key { }] not in the view"
-    }
-}
-
-# Summarize the differences per kind
-foreach kind {setup output} {
-    set percents [lsort -real [lmap difference $differences {
-        expr {[lindex $difference 2] eq $kind ? abs([lindex $difference 0]) : [continue]}
-    }]]
-    set count [llength $percents]
-    if {!$count} {
-        report 0 "$kind arcs" "none compared"
-        continue
-    }
-    set worst [lindex [lsort -real -decreasing -index 0 [lmap difference $differences {
-        expr {[lindex $difference 2] eq $kind ? [list [expr {abs([lindex $difference 0])}] {*}$difference] : [continue]}
-    }]] 0]
-    set over [llength [lmap value $percents {expr {$value > 5.0 ? $value : [continue]}}]]
-    set bins {}
-    foreach limit {0.01 0.1 1 5} {
-        lappend bins "[llength [lmap value $percents {expr {$value <= $limit ? $value : [continue]}}]] within $limit%"
-    }
-    set median [lindex $percents [expr {$count / 2}]]
-    lassign $worst size percent pin what edge clock view_value flat_value
-    report [expr {$over == 0}] "$kind arcs" [format "%d compared, %s, median %.4f%%, worst %.4f%% (%s %s from %s, view %.2f ps, flat %.2f ps), %d over 5%%" \
-        $count [join $bins ", "] $median $percent $pin $edge $clock $view_value $flat_value $over]
-}
-report [expr {![llength $missing]}] "arc coverage" "[dict size $compared] arcs on both sides, [llength $missing] on one side only[some $missing]"
-
-# Give the verdict
-if {$failures} {
-    puts "FAIL: $failures of $items items"
-    exit 1
-}
-puts "PASS: $items items"
+finish
