@@ -167,13 +167,19 @@ FF     234   230  238    1.5% to 2.9% (5 to 7 ps)
 The counts take the rise and fall tables of each arc separately, and
 ``core_rst_n`` has no hold arc because the constraints set no hold
 requirement on it. The setup and hold arcs match the flat netlist to within
-0.01 ps at every corner. The clock-to-output tables already include the
-constraints' 4 fF output load, so your own load adds to it and the arcs read
-high. The views carry the late clock-to-output only. At FF the earliest output
+0.01 ps at every corner. Each clock-to-output table, read at your load,
+gives the flat netlist's delay at about 4 fF more, so the arcs read high
+for setup. Taking the output load out of the session that writes the views
+leaves the tables unchanged, so the offset comes from the model writer.
+The views carry the late clock-to-output only. At FF the earliest output
 change in the flat netlist comes 6 to 15 ps before its latest, and up to
-21 ps before the view's arc with the 4 fF counted twice. Leave that margin
-for hold at your registers that the block's outputs reach, or time the
-block flat.
+21 ps before the view's arc. Leave that margin for hold at your registers
+that the block's outputs reach, or time the block flat.
+
+The model writer visits the two clocks in an order that changes from one
+session to the next, and the resets are the only pins with arcs to both.
+``make handoff`` sorts the timing groups of each pin, so that a rebuilt
+view equals the committed one line for line.
 
 To time the netlist in plain OpenSTA as sign-off does:
 
