@@ -3,8 +3,8 @@ Integration notes
 
 Coucal-VENC is delivered as one hardened, flat block, ``venc``, for the
 seven-metal stack (M1 to M7). This page gives what you receive and what the
-block assumes of the chip around it. The figures come from run 18 (runs,
-tenth pass).
+block assumes of the chip around it. The figures come from run 20, the release 1.0
+run (runs, Release 1.0), which repeats run 18 in every figure.
 
 Views
 -----

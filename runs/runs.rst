@@ -82,6 +82,13 @@ global route 18           Tenth pass                         global route     me
 detailed route 18         Tenth pass                         detailed route   --              --        --       0         --
 ECO 18                    Tenth pass                         ECO              +5.1 / 0        +5.2      --       --        --
 tenth pass 18             Tenth pass                         GDS, sign-off    +14.5 / 0       +5.3      0        0         14,978
+clock tree 19             Release 1.0                        clock tree       -67.8 / -8.75   +7.8      --       --        --
+placement 20              Release 1.0                        placement        -1.0 / -0.001   --        --       --        --
+clock tree 20             Release 1.0                        clock tree       -67.8 / -8.75   +7.8      --       --        --
+global route 20           Release 1.0                        global route     met             +5.1      0        --        --
+detailed route 20         Release 1.0                        detailed route   --              --        --       0         --
+ECO 20                    Release 1.0                        ECO              +5.1 / 0        +5.2      --       --        --
+release 1.0, run 20       Release 1.0                        GDS, sign-off    +14.5 / 0       +5.3      0        0         14,978
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -128,4 +135,9 @@ and gave SIGNOFF PASS with every own check passing, the new reports
 included. Its databases through the clock tree equal run 17's, so
 placement 18 and clock tree 18 repeat run 17's figures; the ``scan_en``
 hold repair follows. ECO 18 gives the ECO's own extraction after its 70
-swaps.
+swaps. Run 19 is one ``make signoff`` from a clean checkout at commit
+b14698c, stopped in global routing once the Liberty views were seen to
+list the resets' arcs in either order; its databases through the clock
+tree equal run 18's. Run 20 is one ``make signoff`` from a clean
+checkout at commit a867529, the release 1.0 run, and repeats run 18 in
+every figure, with the final netlist and DEF byte-identical.

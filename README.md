@@ -12,34 +12,33 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 
 ![venc, routed](runs/venc_layout.png)
 
-The routed design of run 18 (runs, Tenth pass), drawn by
+The routed design of run 20, release 1.0 (runs, Release 1.0), drawn by
 `make flow-layout-picture`: the nine SRAMs outlined and named, the notch
 at the upper right left for the ISP statistics block, the pixel pins on the
 west edge and the bitstream and AHB pins on the south edge, routing dimmed.
 
 ## Status
 
-The design is **signed off**. One `make signoff FLOW_CORES=8` from a clean
-checkout at commit d1577e8 (run 18) built every stage to GDS, the ECO
-included, and the hand-off views, and gave **SIGNOFF PASS** from
-`signoff run signoff/venc.toml`. Every check of the project's own passed
-too: the scan shift, the four-state simulation, the GDS layers, the
-floorplan, the cell count, the clock tree report, `scan_en` timing, the
-hand-off timing and the read-back of the hand-off views (runs, Tenth
-pass). The figures below are that run's. Commit a6291fa then added run
-18's hand-off text views in `views/` under `[[rebuilt]]`, which changes no
-input of the flow, and `signoff run --record` on run 18's build at that
-commit gave SIGNOFF PASS with the 13 views equal to the rebuilt ones and
-wrote runs/signoff.csv. Later commits change only the records, the
-picture and this file.
+The design is **signed off** and **release 1.0** is cut from commit
+a867529. Run 20 is one `make signoff FLOW_CORES=8` from a clean checkout
+of that commit with an empty build folder. It built every stage to GDS,
+the ECO included, and the hand-off views, and gave **SIGNOFF PASS** from
+`signoff run signoff/venc.toml`, with the 13 committed text views equal to
+the rebuilt ones. Every check of the project's own passed too: the scan
+shift, the four-state simulation, the GDS layers, the floorplan, the cell
+count, the clock tree report, `scan_en` timing, the hand-off timing and
+the read-back of the hand-off views at every corner. A second
+`make handoff` in the same checkout wrote the same views (runs, Release
+1.0). The figures below are run 20's. Later commits change only the
+records and this file.
 
 Closed: every target of the specification, the outline goal on die area
 (61,387.6 um2 against at most 61,388), `scan_en` timing at the SE pins, the
-clock tree figures and the cell count by unit.
+clock tree figures, the cell count by unit and release 1.0.
 
-Open: release 1.0. One `make signoff` and one `make handoff` from a clean
-checkout of a commit that already holds the committed views have not been
-run.
+Open: nothing in signoff/pending. The known limits of the hand-off views
+are listed in the integration notes (late clock-to-output only, and
+clock-to-output tables that read about 4 fF high).
 
 The requirements describe a block of about 50,000 cells as placed. This
 block places 107,794 cells. The specification's size section counts them
@@ -58,7 +57,7 @@ run 7 at 52%.
 
 Figures are sign-off's own unless the last column names another command.
 
-| target | specification | run 18 (`make signoff`, d1577e8) | source |
+| target | specification | run 20 (release 1.0, `make signoff`, a867529) | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +14.5 ps | sign-off |
 | hold, every corner and mode | 10 ps uncertainty | met, +5.3 ps at FF (shift), +5.6 ps at FF (func) | sign-off |
@@ -83,17 +82,16 @@ Figures are sign-off's own unless the last column names another command.
 | hand-off timing | sign-off's worst setup and hold at SS and FF within 1 ps | 0.000 ps off in all eight figures | `make check-handoff` |
 | cells as placed | about 50,000 in the requirements; corrected plan about 108,000 | 107,794 | sign-off; `make cell-count` |
 
-Sign-off of run 18 found nothing to judge in five checks:
+Sign-off of run 20 found nothing to judge in four checks:
 
 | check | reason |
 |---|---|
 | antenna | the kit's technology LEF carries no antenna rules, so no antenna check or repair ran |
-| rebuilt | no view was listed at run 18's commit; since commit a6291fa the 13 text views are listed, and they passed on run 18's build |
 | frozen | the configuration freezes nothing: the ECO is a stage of the main flow, not a change to a frozen design |
 | levels | the block is one flat level with no hardened block inside it |
 | faults | no planted fault is listed; each check of the project's own has a test that sees it fail on a bad input |
 
-The clock trees, from `make clock-tree` on run 18, with insertion delays
+The clock trees, from `make clock-tree` on run 20, with insertion delays
 taken midway between the early and late arrival:
 
 | clock | corner | registers min / mean / max | SRAMs min / mean / max | skew | buffers and inverters | clock gates | levels |
@@ -162,7 +160,7 @@ contains:
 | constraints of `func` and `shift`, for all corners and for each | `venc_func*.sdc`, `venc_shift*.sdc` | `views/` |
 | technology script | `make_platform.tcl` | `scripts/` |
 
-To rebuild the release, check out the release commit into a fresh folder
+The release commit is a867529. To rebuild the release, check out that commit into a fresh folder
 with an empty `build/` and run:
 
 ```
@@ -175,7 +173,9 @@ The flow repeats exactly at a fixed thread count, so the views then equal
 the committed ones, which `signoff run` compares under `[[rebuilt]]`.
 `make release-manifest` writes the size and SHA-256 checksum of every view
 and the GDS layers with their shape counts to runs/release_manifest.rst,
-for a comparison with the released record.
+for a comparison with the release manifest (runs, Release manifest). The
+GDS and the SPEF carry the date of the build, so compare those two by
+content rather than by checksum.
 
 ## Layout of the repository
 
