@@ -30,7 +30,7 @@ count, the clock tree report, `scan_en` timing, the hand-off timing and
 the read-back of the hand-off views at every corner. A second
 `make handoff` in the same checkout wrote the same views (runs, Release
 1.0). The figures below are run 20's. Later commits change only the
-records and this file.
+documents and the run records.
 
 Closed: every target of the specification, the outline goal on die area
 (61,387.6 um2 against at most 61,388), `scan_en` timing at the SE pins, the
