@@ -24,9 +24,13 @@ signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 # Sign-off: build every stage to GDS and the hand-off views, then run the command and the project's own checks
-# Every step runs even after a failure, so one run shows every miss, and the target fails at the end.
+# Release 1.0's database comes first, then the strap track ECO on a copy of it, with its own views,
+# sign-off configuration and checks. Every step runs even after a failure, so one run shows every
+# miss, and the target fails at the end.
 SIGNOFF_OUT ?= build/signoff/venc
 SIGNOFF_LOGS := build/signoff-logs
+STRAP_CONFIG := signoff/venc_straps.toml
+STRAP_SIGNOFF_OUT := build/signoff/venc-straps
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -48,6 +52,20 @@ signoff:
 	run handoff-timing $(MAKE) check-handoff; \
 	run handoff-timing-fault $(MAKE) check-handoff-fault; \
 	run read-back $(MAKE) check-readback; \
+	run strap-tracks-base $(MAKE) strap-tracks-base; \
+	run eco-straps $(MAKE) eco-straps; \
+	run handoff-straps $(MAKE) handoff FLOW_VARIANT=straps; \
+	run signoff-straps signoff run $(STRAP_CONFIG) --out $(STRAP_SIGNOFF_OUT); \
+	run strap-tracks-straps $(MAKE) strap-tracks FLOW_VARIANT=straps; \
+	run scan-shift-straps $(MAKE) scan-shift FLOW_VARIANT=straps; \
+	run gds-layers-straps $(MAKE) gds-layers FLOW_VARIANT=straps; \
+	run final-floorplan-straps $(MAKE) check-final FLOW_VARIANT=straps; \
+	run cell-count-straps $(MAKE) cell-count FLOW_VARIANT=straps; \
+	run clock-tree-straps $(MAKE) clock-tree FLOW_VARIANT=straps; \
+	run scan-enable-straps $(MAKE) scan-enable FLOW_VARIANT=straps; \
+	run handoff-timing-straps $(MAKE) check-handoff FLOW_VARIANT=straps SIGNOFF_OUT=$(STRAP_SIGNOFF_OUT); \
+	run handoff-timing-fault-straps $(MAKE) check-handoff-fault FLOW_VARIANT=straps SIGNOFF_OUT=$(STRAP_SIGNOFF_OUT); \
+	run read-back-straps $(MAKE) check-readback FLOW_VARIANT=straps; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET: misses:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET: every step passed"
 

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place cts grt route final gds flow-gds eco check-final handoff views release-manifest check-handoff check-handoff-fault clock-tree scan-enable check-readback flow-counts flow-picture flow-route-picture flow-layout-picture flow-ci check-floorplan check-floorplan-fault
+.PHONY: platform synth floorplan place cts grt route final gds flow-gds eco eco-straps check-final handoff views release-manifest check-handoff check-handoff-fault clock-tree scan-enable check-readback flow-counts flow-picture flow-route-picture flow-layout-picture flow-strap-picture flow-ci check-floorplan check-floorplan-fault
 
 # Build the seven-metal platform
 platform: $(FLOW_PLATFORM)/config.mk
@@ -74,11 +74,45 @@ eco: platform
 	$(if $(filter 1,$(VENC_ECO_REROUTE)),,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_apply)
 
+# Strap track ECO: keep the top's M7 strap tracks clear, metal only, on the final database of the
+# base variant, which it reads and never writes
+# Each round routes in a session of its own, since a second detailed route in one session stops
+# with DRT-0053, and its result is checked in another before the next round.
+STRAP_VARIANT := straps
+STRAP_RESULTS := $(FLOW_WORK)/results/asap7_m7/venc/$(STRAP_VARIANT)
+BASE_RESULTS := $(FLOW_WORK)/results/asap7_m7/venc/base
+STRAP_TRACK_UM := 1.2
+STRAP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(STRAP_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+eco-straps: platform
+	rm -rf $(STRAP_RESULTS)
+	mkdir -p $(STRAP_RESULTS)
+	cp $(BASE_RESULTS)/6_final.sdc $(STRAP_RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(STRAP_RESULTS)/6_1_fill.sdc
+	$(STRAP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/strap_check.tcl RUN_LOG_NAME_STEM=6_0_strap_check_0 \
+		VENC_ECO_ROUND=0 VENC_ECO_START=$(BASE_RESULTS)/6_final.odb
+	start=$(BASE_RESULTS)/6_final.odb; \
+	for round in 1 2 3 4 5; do \
+		$(STRAP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/strap_tracks.tcl RUN_LOG_NAME_STEM=6_0_strap_eco_$$round \
+			VENC_ECO_START=$$start VENC_ECO_ROUND=$$round VENC_STRAP_TRACK_UM=$(STRAP_TRACK_UM) || exit 1; \
+		$(STRAP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/strap_check.tcl RUN_LOG_NAME_STEM=6_0_strap_check_$$round \
+			VENC_ECO_ROUND=$$round || exit 1; \
+		[ -f $(STRAP_RESULTS)/6_1_fill.odb ] && break; \
+		start=$(STRAP_RESULTS)/6_0_strap_eco_$$round.odb; \
+	done; \
+	[ -f $(STRAP_RESULTS)/6_1_fill.odb ] || { echo "strap ECO: markers left after five rounds"; exit 1; }
+	$(STRAP_ORFS) do-6_final.sdc do-6_report
+	$(STRAP_ORFS) do-gds
+
 # Hand-off views for integration: GDS, abstract, netlist, parasitics, timing views, constraints and
 # the technology script
 FLOW_HANDOFF := $(FLOW_WORK)/handoff/$(FLOW_VARIANT)
+CHECK_SUFFIX := $(if $(filter base,$(FLOW_VARIANT)),,_$(FLOW_VARIANT))
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) VENC_RESULTS=$(FLOW_RESULTS) VENC_HANDOFF=$(FLOW_HANDOFF) \
-	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	VENC_STRAP_TRACK_UM=$(if $(filter $(STRAP_VARIANT),$(FLOW_VARIANT)),$(STRAP_TRACK_UM))
 
 # The parasitics are extracted with the kit's rules, as sign-off extracts them. The constraints are
 # written for all corners together and for each corner alone, four sessions at a time.
@@ -108,9 +142,11 @@ HANDOFF_TEXT_VIEWS = venc.lef venc_outline.def venc_SS.lib venc_TT.lib venc_FF.l
 	venc_func.sdc venc_func_SS.sdc venc_func_TT.sdc venc_func_FF.sdc \
 	venc_shift.sdc venc_shift_SS.sdc venc_shift_TT.sdc venc_shift_FF.sdc
 
+VIEWS_DIR = views$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))
+
 views:
-	mkdir -p views
-	cd $(FLOW_HANDOFF) && cp $(HANDOFF_TEXT_VIEWS) $(CURDIR)/views/
+	mkdir -p $(VIEWS_DIR)
+	cd $(FLOW_HANDOFF) && cp $(HANDOFF_TEXT_VIEWS) $(CURDIR)/$(VIEWS_DIR)/
 
 # List the size, checksum and GDS layers of every hand-off view for the release record
 RELEASE_MANIFEST ?= runs/release_manifest.rst
@@ -122,31 +158,31 @@ release-manifest:
 # Time the hand-off netlist, parasitics and constraints in plain OpenSTA against sign-off's figures
 check-handoff:
 	VENC_HANDOFF=$(FLOW_HANDOFF) PLATFORM_DIR=$(FLOW_PLATFORM) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
-		HANDOFF_WORK=$(FLOW_WORK)/checks/handoff bash tests/handoff/run.sh
+		HANDOFF_WORK=$(FLOW_WORK)/checks/handoff$(CHECK_SUFFIX) bash tests/handoff/run.sh
 
 # The same comparison with one delay changed, where it must fail
 check-handoff-fault:
 	VENC_HANDOFF=$(FLOW_HANDOFF) PLATFORM_DIR=$(FLOW_PLATFORM) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
-		HANDOFF_WORK=$(FLOW_WORK)/checks/handoff_fault bash tests/handoff/fault.sh
+		HANDOFF_WORK=$(FLOW_WORK)/checks/handoff_fault$(CHECK_SUFFIX) bash tests/handoff/fault.sh
 
 # Clock insertion delay, global skew and tree size at SS and TT, on the hand-off parasitics
 clock-tree:
 	PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(FLOW_RESULTS)/6_final.odb VENC_SPEF=$(FLOW_HANDOFF)/venc.spef \
-		VENC_CLOCK_OUT=$(FLOW_WORK)/clock_tree bash tests/clock_tree/run.sh
+		VENC_CLOCK_OUT=$(FLOW_WORK)/clock_tree$(CHECK_SUFFIX) bash tests/clock_tree/run.sh
 
 # Timing of scan_en at every SE pin after a capture, at SS and FF, on the hand-off parasitics
 scan-enable:
 	@failed=0; for corner in SS FF; do \
 		echo "scan enable timing at $$corner"; \
 		ODB_FILE=$(FLOW_RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_PLATFORM) PARASITICS=spef \
-			SPEF_FILE=$(FLOW_HANDOFF)/venc.spef CORNER=$$corner SCAN_ENABLE_OUT=$(FLOW_WORK)/scan_enable \
+			SPEF_FILE=$(FLOW_HANDOFF)/venc.spef CORNER=$$corner SCAN_ENABLE_OUT=$(FLOW_WORK)/scan_enable$(CHECK_SUFFIX) \
 			openroad -threads 4 -exit -no_init scripts/scan_enable_timing.tcl || failed=1; \
 	done; exit $$failed
 
 # Read the hand-off views back in a top-level session, on the grid and off it
 # Each corner's timing view is compared with the flat netlist timed at that corner.
 check-readback:
-	PLATFORM_DIR=$(FLOW_PLATFORM) VENC_VIEWS=$(FLOW_HANDOFF) READBACK_WORK=$(FLOW_WORK)/integration \
+	PLATFORM_DIR=$(FLOW_PLATFORM) VENC_VIEWS=$(FLOW_HANDOFF) READBACK_WORK=$(FLOW_WORK)/integration$(CHECK_SUFFIX) \
 		bash tests/integration/run.sh
 
 # Count cells at both lane counts
@@ -171,6 +207,18 @@ flow-route-picture:
 flow-layout-picture:
 	VENC_DB=$(FLOW_RESULTS)/6_final.odb VENC_PICTURE=$(FLOW_WORK)/venc_layout.png \
 		QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit flow/layout_picture.tcl
+
+# Draw M7 over three strap pairs in release 1.0 and after the strap track ECO, side by side
+STRAP_PICTURE_AREA := 176 50 212 74
+
+flow-strap-picture:
+	for variant in base $(STRAP_VARIANT); do \
+		VENC_DB=$(FLOW_WORK)/results/asap7_m7/venc/$$variant/6_final.odb VENC_AREA="$(STRAP_PICTURE_AREA)" \
+			VENC_PICTURE=$(FLOW_WORK)/strap_tracks_$$variant.png \
+			QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit flow/strap_picture.tcl || exit 1; \
+	done
+	convert $(FLOW_WORK)/strap_tracks_base.png $(FLOW_WORK)/strap_tracks_$(STRAP_VARIANT).png +append \
+		$(FLOW_WORK)/strap_tracks.png
 
 # Run the flow through global placement in a variant of its own for CI, then the checks
 # Global placement there is not timing driven, which saves about seven minutes, and setup is not

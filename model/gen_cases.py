@@ -459,10 +459,16 @@ README = """\
 Test cases
 ==========
 
-Every folder here, and this file, is written by ``python3 model/gen_cases.py``
-from fixed seeds and must not be edited by hand. Run the generator again after
-a change to the reference model or to the generator, and commit the folders
-with it. Each folder describes its case in ``case.txt``.
+Every folder here but ``strap_tracks``, and this file, is written by
+``python3 model/gen_cases.py`` from fixed seeds and must not be edited by
+hand. Run the generator again after a change to the reference model or to
+the generator, and commit the folders with it. Each folder describes its case
+in ``case.txt``.
+
+The ``strap_tracks`` folder holds hand-written layouts (DEF) and abstracts
+(LEF) for the M7 strap track check, which ``bash tests/strap_tracks/run.sh``
+runs. ``cell_count_orphan.v`` is a hand-written netlist for the cell count
+check.
 
 Files
 -----

@@ -92,10 +92,90 @@ if {$step eq "views"} {
     if {$count == 0} {
         error "no obstruction over the whole die in the abstract"
     }
+    puts "venc hand-off: notch cut out of $count obstructions"
+
+    # Open the M7 obstruction over the top's strap tracks
+    # Each top strap takes its track width of M7 over the block's own strap of the same net. The
+    # block keeps that width and the layer's spacing to it free of signal wires, so the abstract
+    # obstructs none of it and the top router can lay its straps on the supply pins.
+    if {[info exists ::env(VENC_STRAP_TRACK_UM)] && $::env(VENC_STRAP_TRACK_UM) ne ""} {
+        set m7 [[ord::get_db_tech] findLayer M7]
+        set track_width [expr {round($::env(VENC_STRAP_TRACK_UM) * $dbu)}]
+        set half_keepout [expr {$track_width / 2 + [$m7 findV55Spacing $track_width $track_width]}]
+        set keepouts {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box getDY] > [$box getDX]} {
+                        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                        lappend keepouts [list [expr {$centre - $half_keepout}] [expr {$centre + $half_keepout}]]
+                    }
+                }
+            }
+        }
+        if {[llength $keepouts] == 0} {
+            error "no supply strap on M7 in the final database"
+        }
+
+        # Merge the keep-outs of each pair, which overlap
+        set merged {}
+        foreach keepout [lsort -integer -index 0 $keepouts] {
+            lassign $keepout low high
+            if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+            } else {
+                lappend merged $keepout
+            }
+        }
+
+        # Split each M7 obstruction around the keep-outs
+        proc lef_number {value} {
+            set text [string trimright [format %.4f [expr {double($value) / $::dbu}]] 0]
+            return [expr {[string index $text end] eq "." ? "${text}0" : $text}]
+        }
+        set opened {}
+        set layer ""
+        set obstruction 0
+        set slices 0
+        foreach line $cut {
+            if {[regexp {^\s*OBS\s*$} $line]} {
+                set obstruction 1
+            } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            } elseif {$obstruction && $layer eq "M7" &&
+                    [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
+                set left [expr {round($x0 * $dbu)}]
+                set right [expr {round($x1 * $dbu)}]
+                foreach keepout $merged {
+                    lassign $keepout low high
+                    if {$high <= $left || $low >= $right} {
+                        continue
+                    }
+                    if {$low > $left} {
+                        lappend opened "${indent}RECT [lef_number $left] $y0 [lef_number $low] $y1 ;"
+                        incr slices
+                    }
+                    set left $high
+                }
+                if {$left < $right} {
+                    lappend opened "${indent}RECT [lef_number $left] $y0 [lef_number $right] $y1 ;"
+                    incr slices
+                }
+                continue
+            }
+            lappend opened $line
+        }
+        if {$slices == 0} {
+            error "no M7 obstruction in the abstract"
+        }
+        set cut $opened
+        puts "venc hand-off: M7 obstruction opened over [llength $merged] strap pairs, $slices obstructions left"
+    }
     set handle [open $out/venc.lef w]
     puts -nonewline $handle [join $cut "\n"]
     close $handle
-    puts "venc hand-off: notch cut out of $count obstructions"
 
     # Keep the header, the die polygon and the pins of the full DEF
     # The DEF writer has no option for pins alone, so the full DEF is written and cut down. It is

@@ -648,7 +648,8 @@ set blockage [odb::dbBlockage_create $block {*}$notch_top]
 puts "top: placement blockage for the ISP statistics block at ([join [lmap value $notch_top {um $value}] {, }]) um"
 
 # Lay the top's VDD/VSS pair on M7 every strap pitch at the block's offsets
-# M7 takes no wire wider than 0.544 um, so each strap is two such wires on a 0.64 um pitch.
+# Each top strap takes 1.2 um of M7 track width. M7 takes no wire wider than 0.544 um, so the widest
+# strap in that width is two such wires on a 0.64 um pitch, 1.184 um in all.
 set wire_width 544
 set wire_pitch 640
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
