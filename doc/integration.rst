@@ -3,16 +3,24 @@ Integration notes
 
 Coucal-VENC is delivered as one hardened, flat block, ``venc``, for the
 seven-metal stack (M1 to M7). This page gives what you receive and what the
-block assumes of the chip around it. The figures come from run 20, the release 1.0
-run (runs, Release 1.0), which repeats run 18 in every figure.
+block assumes of the chip around it. The figures come from run 21, the strap
+track ECO of release 1.1 on release 1.0's database (runs, Strap track ECO).
+Where the ECO changed a figure, release 1.0's value from run 20 (runs,
+Release 1.0) is given beside it. The read-back figures are the same for
+both releases.
 
 Views
 -----
 
-``make handoff`` writes every view from the final database into
-``build/flow/handoff/base/``. The text views are also committed in
-``views/``, and every sign-off rebuilds them and compares them with the
-committed copies.
+``make handoff`` writes every view of release 1.0 from its final database
+into ``build/flow/handoff/base/``, and ``make handoff FLOW_VARIANT=straps``
+writes those of release 1.1 from the strap track ECO's database into
+``build/flow/handoff/straps/``. The text views are also committed, release
+1.0's in ``views/`` and release 1.1's in ``views/straps/``, and every
+sign-off rebuilds both sets and compares them with the committed copies.
+Use release 1.1. Its views differ from release 1.0's in the M7 obstruction
+of the abstract, in the wires of the rerouted nets and in the figures that
+follow from those wires.
 
 ===================== =========================================================
 view                  content
@@ -79,6 +87,26 @@ your VSS straps sit at 2.080 + 12k um and your VDD straps at 3.360 + 12k um,
 and at y on your row grid (0.27 um). A block moved by 1.28 um puts a top VDD
 strap on every block VSS strap.
 
+Each of your straps may take 1.2 um of M7 track width over the block,
+centred on the block strap of its net, which is a fifth of M7's tracks for
+the pair. Release 1.1 keeps that width and M7's 0.072 um spacing to it free
+of signal wires and vias, so every block signal shape on M7 stays 0.672 um
+or more from a strap centre.
+
+===== ============================ =========== ==============================
+net   track centres (x, um)         track width free of block signals (x, um)
+===== ============================ =========== ==============================
+VSS   2.080 + 12k, k = 0 to 23      1.2 um      1.408 + 12k to 2.752 + 12k
+VDD   3.360 + 12k, k = 0 to 23      1.2 um      2.688 + 12k to 4.032 + 12k
+===== ============================ =========== ==============================
+
+Release 1.1's abstract obstructs M7 everywhere over the L except these free
+ranges, so your router sees the supply pins inside them and may lay straps
+up to 1.2 um wide there, such as two 0.544 um wires on a 0.64 um pitch.
+Release 1.0 left signal wires of 64 nets in these ranges and obstructed all
+of M7, so a strap wider than the block's own 0.544 um pin shorts to them
+there.
+
 Pins
 ----
 
@@ -112,15 +140,17 @@ and late arrival:
 =========== ====== ======================== ===================== ====== ======= ======
 clock       corner registers min/mean/max   SRAMs min/mean/max    skew   buffers levels
 =========== ====== ======================== ===================== ====== ======= ======
-core_clk    SS     292 / 350 / 431 ps       347 / 352 / 360 ps    139 ps 2,355   11
-core_clk    TT     224 / 268 / 335 ps       263 / 269 / 275 ps    111 ps 2,355   11
-fabric_clk  SS     215 / 247 / 381 ps       none                  166 ps 36      8
-fabric_clk  TT     165 / 190 / 296 ps       none                  131 ps 36      8
+core_clk    SS     292 / 351 / 432 ps       347 / 352 / 360 ps    140 ps 2,355   11
+core_clk    TT     224 / 269 / 337 ps       264 / 269 / 275 ps    113 ps 2,355   11
+fabric_clk  SS     215 / 247 / 381 ps       none                  165 ps 36      8
+fabric_clk  TT     165 / 190 / 295 ps       none                  130 ps 36      8
 =========== ====== ======================== ===================== ====== ======= ======
 
 Skew is the largest minus the smallest insertion delay over every sink of
 the clock. Buffers count buffers and inverters, and the core tree also
-passes 210 clock gates. ``make clock-tree`` writes these figures.
+passes 210 clock gates. ``make clock-tree`` writes these figures. The ECO
+rerouted 15 of the register file's gated clock nets, which moved the core
+tree's latest register by 1 ps at SS and 2 ps at TT.
 
 Port timing
 -----------
@@ -217,8 +247,9 @@ and hold ``core_rst_n`` and ``fabric_rst_n`` high for the whole shift. The
 shift constraints therefore set no hold requirement on the two reset pins.
 After a capture, ``scan_en`` reaches its 15,430 SE pins through a tree of
 918 buffers, 57 deep. At SS it arrives at most 7.3 ns after the clock edge,
-4.4 ns of that outside the block, with 2.8 ns of setup and 90 ps of hold to
-spare, and at FF with 25 ps of hold (``make scan-enable``).
+4.4 ns of that outside the block, with 2.8 ns of setup and 91 ps of hold to
+spare, and at FF with 24 ps of hold (``make scan-enable``; 90 and 25 ps in
+release 1.0).
 
 Not checked
 -----------

@@ -406,8 +406,22 @@ for the wire inside the block.
 
 The supply pins are the block's own M7 straps, a VDD/VSS pair every 12 um.
 Each strap is one 0.544 um wire, the widest that M7 takes, so a pair spans
-1.824 um and takes 15% of M7's tracks. The integration notes give the strap
-centres. Below them M6 straps every 6 um, M5 straps every 5.4 um and the
+1.824 um. The integration notes give the strap centres.
+
+The top's M7 straps lie over the block's and take a fifth of M7's tracks,
+2.4 um of every 12 um. Each top strap therefore takes 1.2 um of M7 track
+width (18.75 tracks at the 0.064 um pitch), centred on the block strap of
+its net. No block signal wire or via may lie on M7 within that width or
+within M7's 0.072 um spacing to a wire that wide, so every block signal
+shape on M7 keeps 0.672 um from a strap centre. The two keep-outs of a pair
+overlap, and each pair closes 2.624 um of every 12 um (41 of the 187 tracks)
+to block signals. The widest strap that the top can draw in its 1.2 um is
+two 0.544 um wires on a 0.64 um pitch, 1.184 um in all, and the read-back of
+the hand-off views draws it so. Release 1.0 kept only its own straps clear
+and left signal wires in these tracks, and release 1.1 clears them by a
+metal-only ECO (Strap track ECO, below).
+
+Below the M7 straps, M6 straps every 6 um, M5 straps every 5.4 um and the
 M1/M2 rails carry the current, with M5 straps across each SRAM's M4 supply
 bars. With every net toggling 0.2 times a cycle at the slow corner, and 4 mW
 for each 256x128 SRAM and 2 mW for each two-port, this grid dropped 2.8% at
@@ -549,3 +563,31 @@ arrival with the 40% port budget, and must meet hold there. Both modes hold
 ``scan_en`` by case analysis, so sign-off never times its transition. The
 flow repairs hold on the ``scan_en`` paths alone after the clock tree, and
 ``make scan-enable`` times them on the final database at SS and FF.
+
+Strap track ECO
+---------------
+
+Release 1.1 is release 1.0 with the top's strap tracks cleared by a
+metal-only ECO. The RTL and the flow scripts of release 1.0 stay as they
+are, so ``make`` rebuilds release 1.0's final database, and ``make
+eco-straps`` works on a copy of it in the flow variant ``straps``.
+
+The ECO lays an M7 routing blockage over each strap's 1.2 um track width,
+and the router keeps M7's spacing to it. Every signal net with an M7 wire or
+via in a keep-out loses its wires and is routed again, globally and in
+detail. Every other net keeps its wires. For the detailed route it is held
+as fixed special wiring, and its own wires are put back unchanged afterwards.
+The access points of the routed database are kept. Where a marker of the
+detailed route names a held net, that net and the rerouted net beside it are
+routed again in a further round, for at most three rounds. Cells, places,
+the clock tree, the pins and the power grid are not touched. The block's
+straps keep their 0.544 um width, because the pins must stay as released.
+
+The ECO has a sign-off configuration of its own with the same limits. Its
+frozen table compares ports, netlist, logic, clock tree, placement, base
+layers, pins, pin order and outline with release 1.0's final database, and
+its goals allow no cell to be added, removed, resized or moved. ``make
+strap-tracks`` checks the final layout and the abstract against the
+keep-outs, and ``make strap-tracks-base`` shows the same check failing on
+release 1.0.
+

@@ -89,6 +89,8 @@ global route 20           Release 1.0                        global route     me
 detailed route 20         Release 1.0                        detailed route   --              --        --       0         --
 ECO 20                    Release 1.0                        ECO              +5.1 / 0        +5.2      --       --        --
 release 1.0, run 20       Release 1.0                        GDS, sign-off    +14.5 / 0       +5.3      0        0         14,978
+strap ECO, two rounds     Strap track ECO                    GDS, sign-off    +14.0 / 0       +3.1      0        13        14,978
+strap ECO, run 21         Strap track ECO                    GDS, sign-off    +14.0 / 0       +3.3      0        0         14,978
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -140,4 +142,9 @@ b14698c, stopped in global routing once the Liberty views were seen to
 list the resets' arcs in either order; its databases through the clock
 tree equal run 18's. Run 20 is one ``make signoff`` from a clean
 checkout at commit a867529, the release 1.0 run, and repeats run 18 in
-every figure, with the final netlist and DEF byte-identical.
+every figure, with the final netlist and DEF byte-identical. The strap
+track ECO rows run ``make eco-straps`` on run 20's final database. The
+first, of two rounds, failed sign-off's routing and DRC checks with 11
+router markers and 2 deck markers between rerouted and held nets. Run 21
+checks each round with every wire regular, took three rounds and gave
+SIGNOFF PASS on the ECO's configuration.

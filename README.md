@@ -12,33 +12,43 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 
 ![venc, routed](runs/venc_layout.png)
 
-The routed design of run 20, release 1.0 (runs, Release 1.0), drawn by
-`make flow-layout-picture`: the nine SRAMs outlined and named, the notch
-at the upper right left for the ISP statistics block, the pixel pins on the
-west edge and the bitstream and AHB pins on the south edge, routing dimmed.
+The routed design of run 21, the strap track ECO of release 1.1 (runs,
+Strap track ECO), drawn by `make flow-layout-picture FLOW_VARIANT=straps`:
+the nine SRAMs outlined and named, the notch at the upper right left for the
+ISP statistics block, the pixel pins on the west edge and the bitstream and
+AHB pins on the south edge, routing dimmed.
 
 ## Status
 
-The design is **signed off** and **release 1.0** is cut from commit
-a867529. Run 20 is one `make signoff FLOW_CORES=8` from a clean checkout
-of that commit with an empty build folder. It built every stage to GDS,
-the ECO included, and the hand-off views, and gave **SIGNOFF PASS** from
-`signoff run signoff/venc.toml`, with the 13 committed text views equal to
-the rebuilt ones. Every check of the project's own passed too: the scan
-shift, the four-state simulation, the GDS layers, the floorplan, the cell
-count, the clock tree report, `scan_en` timing, the hand-off timing and
-the read-back of the hand-off views at every corner. A second
-`make handoff` in the same checkout wrote the same views (runs, Release
-1.0). The figures below are run 20's. Later commits change only the
-documents and the run records.
+**Release 1.0** is signed off and cut from commit a867529. Run 20 is one
+`make signoff FLOW_CORES=8` from a clean checkout of that commit. It gave
+**SIGNOFF PASS** from `signoff run signoff/venc.toml`, and every check of
+the project's own passed (runs, Release 1.0).
 
-Closed: every target of the specification, the outline goal on die area
-(61,387.6 um2 against at most 61,388), `scan_en` timing at the SE pins, the
-clock tree figures, the cell count by unit and release 1.0.
+**Release 1.1** clears the top's M7 strap tracks, which release 1.0 left
+with signal wires of 64 nets in them, by a metal-only ECO on release 1.0's
+routed database. Each top strap takes 1.2 um of M7 track width over the
+block strap of its net (specification, Floorplan). Run 21 ran the ECO
+(`make eco-straps`) on run 20's final database, in a build folder copied
+from the release checkout, since no input of the base flow has changed
+since. The ECO rerouted 71 nets in three rounds, changed no cell, place or
+pin, and gave **SIGNOFF PASS** from `signoff run signoff/venc_straps.toml`,
+whose frozen table holds it to release 1.0's database. The project's own
+checks passed on it, the strap track check among them, which fails on
+release 1.0 as it must. The figures below are run 21's, made with the ECO
+of commit e3a61f7.
 
-Open: nothing in signoff/pending. The known limits of the hand-off views
-are listed in the integration notes (late clock-to-output only, and
-clock-to-output tables that read about 4 fF high).
+Closed: every target of the specification on both releases, the outline
+goal on die area (61,387.6 um2 against at most 61,388), the strap tracks
+of the top's M7 grid, `scan_en` timing at the SE pins, the clock tree
+figures and the cell count by unit.
+
+Open: release 1.1 is not cut yet. It needs one `make signoff` from a clean
+checkout, which now builds release 1.0's database, the ECO and both
+sign-offs in one run, and that run has not been made. Nothing is in
+signoff/pending. The known limits of the hand-off views are listed in the
+integration notes (late clock-to-output only, and clock-to-output tables
+that read about 4 fF high).
 
 The requirements describe a block of about 50,000 cells as placed. This
 block places 107,794 cells. The specification's size section counts them
@@ -57,12 +67,12 @@ run 7 at 52%.
 
 Figures are sign-off's own unless the last column names another command.
 
-| target | specification | run 20 (release 1.0, `make signoff`, a867529) | source |
+| target | specification | run 21 (strap track ECO on run 20, e3a61f7) | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +14.5 ps | sign-off |
-| hold, every corner and mode | 10 ps uncertainty | met, +5.3 ps at FF (shift), +5.6 ps at FF (func) | sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +14.0 ps (+14.5 ps in release 1.0) | sign-off |
+| hold, every corner and mode | 10 ps uncertainty | met, +3.3 ps at FF in both modes (+5.3 and +5.6 ps in release 1.0) | sign-off |
 | fabric clock | 2.5 ns | met | sign-off |
-| clock pin slew at TT | 60 ps | 41.3 ps | sign-off |
+| clock pin slew at TT | 60 ps | 41.2 ps | sign-off |
 | data slew, capacitance, fanout, port buffers | Liberty limits; every port buffered | met | sign-off |
 | die area | at most 61,388 um2 (the L's bounding box) | 61,387.6 um2 | sign-off |
 | throughput (`bench_tile_cycles`) | at most 2,048 core cycles a plane | 1,429 at `LANES = 4` | sign-off; 2,793 at `LANES = 2` by `make bench-lanes2` |
@@ -71,37 +81,42 @@ Figures are sign-off's own unless the last column names another command.
 | starting utilization of the L | 52% | 51.5% routed | `make check-final` |
 | reconstruction loop | at most 16 cycles | 14 at four lanes, 15 at two | RTL assertion in `make bench`, `make bench-lanes2` |
 | layers | M1 to M7, signals M2 to M7 | no shape above M7; routing M2 to M7 | `make gds-layers`, `make check-final` |
+| top strap tracks on M7 | no block signal shape within 0.672 um of a strap centre, none obstructed in the abstract | 0 shapes, 0 of 48 keep-outs obstructed (218 shapes of 64 nets and 48 of 48 in release 1.0) | `make strap-tracks`, `make strap-tracks-base` |
+| metal-only ECO | no cell added, removed, resized or moved; base layers, pins and outline as released | 0, 0, 0, 0; 71 nets rerouted; frozen passed on 9 of 9 items | sign-off of `signoff/venc_straps.toml` |
 | static IR drop | 3% per rail | 1.48% (10.4 mV) on VDD, 1.29% on VSS, at 93.29 mW, an estimate | sign-off |
-| DRC | no class of error beyond a stock block's | 0 violations in the rules judged; 55,134 markers in 14 rules that stock blocks break too; the deck ran on 128 of the die's 638 windows | sign-off |
+| DRC | no class of error beyond a stock block's | 0 violations in the rules judged; 55,310 markers in 14 rules that stock blocks break too; the deck ran on 128 of the die's 638 windows | sign-off |
 | LVS | clean | 0 opens, 0 shorts; ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and extracted no device | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off |
 | coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | sign-off |
 | scan chains | eight, balanced within 5% | eight of 1,902 or 1,903 flops, every bit shifted through | `make scan-shift` |
-| `scan_en` after a capture | every SE pin within 10 ns, hold met, at SS | 918 buffers, 57 deep; setup +2.83 ns, hold +90 ps at SS, +25 ps at FF | `make scan-enable` |
+| `scan_en` after a capture | every SE pin within 10 ns, hold met, at SS | 918 buffers, 57 deep; setup +2.83 ns, hold +91 ps at SS, +24 ps at FF | `make scan-enable` |
 | no unknown control output after reset | none | none in 794 core and 300 fabric cycles | `make four-state` |
 | hand-off timing | sign-off's worst setup and hold at SS and FF within 1 ps | 0.000 ps off in all eight figures | `make check-handoff` |
 | cells as placed | about 50,000 in the requirements; corrected plan about 108,000 | 107,794 | sign-off; `make cell-count` |
 
-Sign-off of run 20 found nothing to judge in four checks:
+Sign-off found nothing to judge in these checks:
 
-| check | reason |
-|---|---|
-| antenna | the kit's technology LEF carries no antenna rules, so no antenna check or repair ran |
-| frozen | the configuration freezes nothing: the ECO is a stage of the main flow, not a change to a frozen design |
-| levels | the block is one flat level with no hardened block inside it |
-| faults | no planted fault is listed; each check of the project's own has a test that sees it fail on a bad input |
+| check | configuration | reason |
+|---|---|---|
+| antenna | both | the kit's technology LEF carries no antenna rules, so no antenna check or repair ran |
+| frozen | `venc.toml` (release 1.0) | the configuration freezes nothing, since its ECO is a stage of the main flow |
+| levels | both | the block is one flat level with no hardened block inside it |
+| faults | both | no planted fault is listed; each check of the project's own has a test that sees it fail on a bad input |
+| record | `venc_straps.toml`, first run | that run wrote the ECO's figures to runs/signoff.csv; a second run compares them |
 
-The clock trees, from `make clock-tree` on run 20, with insertion delays
-taken midway between the early and late arrival:
+The clock trees, from `make clock-tree FLOW_VARIANT=straps` on run 21,
+with insertion delays taken midway between the early and late arrival:
 
 | clock | corner | registers min / mean / max | SRAMs min / mean / max | skew | buffers and inverters | clock gates | levels |
 |---|---|---|---|---|---|---|---|
-| core_clk | SS | 292 / 350 / 431 ps | 347 / 352 / 360 ps | 139 ps | 2,355 | 210 | 11 |
-| core_clk | TT | 224 / 268 / 335 ps | 263 / 269 / 275 ps | 111 ps | 2,355 | 210 | 11 |
-| fabric_clk | SS | 215 / 247 / 381 ps | none | 166 ps | 36 | 0 | 8 |
-| fabric_clk | TT | 165 / 190 / 296 ps | none | 131 ps | 36 | 0 | 8 |
+| core_clk | SS | 292 / 351 / 432 ps | 347 / 352 / 360 ps | 140 ps | 2,355 | 210 | 11 |
+| core_clk | TT | 224 / 269 / 337 ps | 264 / 269 / 275 ps | 113 ps | 2,355 | 210 | 11 |
+| fabric_clk | SS | 215 / 247 / 381 ps | none | 165 ps | 36 | 0 | 8 |
+| fabric_clk | TT | 165 / 190 / 295 ps | none | 130 ps | 36 | 0 | 8 |
 
 ## Using it
+
+Every target that reads a final database or hand-off takes `FLOW_VARIANT=straps` for the ECO's.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with slang, Verilator 5, Icarus
@@ -117,10 +132,13 @@ with numpy and pytest, and the ASAP7 kit as installed with the flow.
 | `make platform` | writes the seven-metal platform under `build/platform/` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow, stage by stage, under `build/flow/`; from `cts` on, each stage starts from the previous stage's results; `cts` ends with hold repair in shift mode and on the `scan_en` paths, and `grt` with a repair session for each mode on the global routes |
 | `make eco` | times both modes on the routed database with extracted parasitics, slows the paths that come within 5 ps of hold by swapping LVT cells for their RVT twins and speeds the setup paths below 5 ps by swapping RVT cells for their LVT twins, applied in a session of their own, which keeps every wire; with `VENC_ECO_REROUTE=1`, where misses remain, it also repairs slew, setup, clock pin slew and hold and routes every net again, a path that has not yet run to the end (runs, Fifth pass) |
-| `make signoff` | every stage to GDS, the ECO included, the hand-off views, then `signoff run` and the project's own checks |
+| `make signoff` | every stage to GDS, the ECO included, the hand-off views, then `signoff run` and the project's own checks, and then the same for the strap track ECO |
+| `make eco-straps` | the strap track ECO on a copy of the base variant's final database, in rounds until no marker is left that release 1.0 lacks, then the final report and GDS in the variant `straps` |
+| `make strap-tracks`, `make strap-tracks-base` | no block M7 signal shape and no abstract obstruction in a top strap's keep-out; the second runs it on release 1.0, where it must fail |
+| `make flow-strap-picture` | M7 over three strap pairs before and after the strap track ECO (runs/strap_tracks.png) |
 | `make handoff` | the views for chip integration from the final database under `build/flow/handoff/`: GDS, abstract LEF, outline DEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), the constraints of both modes resolved for all corners and for each corner, and the platform script |
 | `make release-manifest` | sizes, checksums and GDS layers of the hand-off views, into runs/release_manifest.rst |
-| `make views` | copies the text views of the hand-off into `views/`, for a commit after a run that changed them |
+| `make views` | copies the text views of the hand-off into `views/` (with `FLOW_VARIANT=straps`, into `views/straps/`), for a commit after a run that changed them |
 | `make check-handoff`, `make check-handoff-fault` | times the hand-off netlist, SPEF and constraints in plain OpenSTA against sign-off's figures, and the same with one constraint changed, where it must fail |
 | `make check-readback` | reads the hand-off views back in a top-level session with the top's M7 straps, on the block's grid and off it |
 | `make clock-tree` | insertion delay, skew, buffers and levels of both clock trees at SS and TT |
@@ -146,10 +164,24 @@ placement grid, the pins, the clock latencies, the port budgets and how to
 time the views in plain OpenSTA. `make handoff` after `make signoff`
 rebuilds every view from a clean checkout.
 
+## Release 1.1
+
+Release 1.1 will be the hand-off of the strap track ECO's database, with
+the views of `make handoff FLOW_VARIANT=straps` under
+`build/flow/handoff/straps/` and the text views committed in
+`views/straps/`, which `signoff run signoff/venc_straps.toml` compares
+under `[[rebuilt]]`. Its abstract obstructs M7 everywhere over the L except
+each strap's 1.2 um track width and the spacing beside it, where the supply
+pins stand. The committed copies come from run 21. The release itself waits
+for one `make signoff` from a clean checkout, followed by `make handoff
+FLOW_VARIANT=straps` and `make release-manifest FLOW_VARIANT=straps
+RELEASE_MANIFEST=runs/release_1_1_manifest.rst`.
+
 ## Release 1.0
 
-Release 1.0 is the hand-off of this block at the figures above. It
-contains:
+Release 1.0 is the hand-off of this block at run 20's figures (runs,
+Release 1.0), with the views under `build/flow/handoff/base/` and the text
+views committed in `views/`. It contains:
 
 | view | file under `build/flow/handoff/base/` | committed copy |
 |---|---|---|
@@ -190,6 +222,7 @@ content rather than by checksum.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and Tcl for each stage, and the picture scripts |
 | `scripts/` | the platform script, the hand-off, and the project's own checks and reports |
-| `views/` | the text views of the hand-off, written by `make handoff` |
+| `views/` | the text views of the hand-off, written by `make handoff`, release 1.0's and in `views/straps/` release 1.1's |
+| `eco/` | the strap track ECO and its check |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | records of the runs that decided something |
