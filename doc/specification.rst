@@ -579,8 +579,14 @@ detail. Every other net keeps its wires. For the detailed route it is held
 as fixed special wiring, and its own wires are put back unchanged afterwards.
 The access points of the routed database are kept. Where a marker of the
 detailed route names a held net, that net and the rerouted net beside it are
-routed again in a further round, for at most three rounds. Cells, places,
-the clock tree, the pins and the power grid are not touched. The block's
+routed again in a further round. Each round is checked with every wire as
+a regular wire, because the router does not check every rule against
+special wiring, and a round is clean when it has no marker that release
+1.0's database lacks. ``make eco-straps`` stops after five rounds. The flow
+places its decap and filler cells before detailed routing and has no metal
+fill, so the ECO has no fill step, and the final stage extracts the new
+wires. Cells, places, the clock tree, the pins and the power grid are not
+touched. The block's
 straps keep their 0.544 um width, because the pins must stay as released.
 
 The ECO has a sign-off configuration of its own with the same limits. Its

@@ -99,8 +99,11 @@ check 3 minutes, and the router's peak was 9.8 GB. Sign-off of the ECO::
 ``frozen`` compares ports, netlist, logic, clock tree, placement, base
 layers, pins, pin order and outline with release 1.0's final database, and
 the goals hold cells added, removed, resized and moved at zero. That run
-wrote the figures to runs/signoff.csv, and a second sign-off run compares
-them (below).
+wrote the figures to runs/signoff.csv. A second sign-off run on the same
+database compared them::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS venc-straps: 31 passed; not applicable: antenna, levels, faults
 
 ========================================= ============== ==============
 figure                                    release 1.0    run 21

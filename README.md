@@ -32,8 +32,9 @@ block strap of its net (specification, Floorplan). Run 21 ran the ECO
 (`make eco-straps`) on run 20's final database, in a build folder copied
 from the release checkout, since no input of the base flow has changed
 since. The ECO rerouted 71 nets in three rounds, changed no cell, place or
-pin, and gave **SIGNOFF PASS** from `signoff run signoff/venc_straps.toml`,
-whose frozen table holds it to release 1.0's database. The project's own
+pin, and gave **SIGNOFF PASS** from `signoff run signoff/venc_straps.toml`
+(31 passed, with the figures recorded by an earlier run compared), whose
+frozen table holds it to release 1.0's database. The project's own
 checks passed on it, the strap track check among them, which fails on
 release 1.0 as it must. The figures below are run 21's, made with the ECO
 of commit e3a61f7.
@@ -102,7 +103,6 @@ Sign-off found nothing to judge in these checks:
 | frozen | `venc.toml` (release 1.0) | the configuration freezes nothing, since its ECO is a stage of the main flow |
 | levels | both | the block is one flat level with no hardened block inside it |
 | faults | both | no planted fault is listed; each check of the project's own has a test that sees it fail on a bad input |
-| record | `venc_straps.toml`, first run | that run wrote the ECO's figures to runs/signoff.csv; a second run compares them |
 
 The clock trees, from `make clock-tree FLOW_VARIANT=straps` on run 21,
 with insertion delays taken midway between the early and late arrival:
