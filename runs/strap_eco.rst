@@ -153,6 +153,12 @@ M7 over three strap pairs (x from 176 to 212 um, y from 50 to 74 um), release
 1.0 on the left and run 21 on the right, drawn by ``make
 flow-strap-picture``.
 
+A second ``make eco-straps FLOW_CORES=8`` and ``make handoff
+FLOW_VARIANT=straps`` on the same database repeated run 21: the same nets
+in each round, a byte-identical final DEF and netlist, the same 13 text
+views as those committed in ``views/straps/``, and a SPEF that differs only
+in its date line.
+
 Not checked
 -----------
 
