@@ -150,10 +150,12 @@ views:
 
 # List the size, checksum and GDS layers of every hand-off view for the release record
 RELEASE_MANIFEST ?= runs/release_manifest.rst
+RELEASE_TITLE ?= Release manifest
+RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 release-manifest:
 	$(or $(PYTHON_EXE),python3) scripts/release_manifest.py $(FLOW_HANDOFF) $(RELEASE_MANIFEST) \
-		--commit $$(git rev-parse --short HEAD) --layers $(FLOW_PLATFORM)/KLayout/asap7.lyp
+		--commit $(RELEASE_COMMIT) --title "$(RELEASE_TITLE)" --layers $(FLOW_PLATFORM)/KLayout/asap7.lyp
 
 # Time the hand-off netlist, parasitics and constraints in plain OpenSTA against sign-off's figures
 check-handoff:
