@@ -3,11 +3,11 @@ Integration notes
 
 Coucal-VENC is delivered as one hardened, flat block, ``venc``, for the
 seven-metal stack (M1 to M7). This page gives what you receive and what the
-block assumes of the chip around it. The figures come from run 21, the strap
-track ECO of release 1.1 on release 1.0's database (runs, Strap track ECO).
-Where the ECO changed a figure, release 1.0's value from run 20 (runs,
-Release 1.0) is given beside it. The read-back figures are the same for
-both releases.
+block assumes of the chip around it. The figures come from run 22, the
+release 1.1 run, which built release 1.0's database and the strap track ECO
+on it from a clean checkout (runs, Release 1.1). Where the ECO changed a
+figure, release 1.0's value is given beside it. The read-back figures are
+the same for both releases.
 
 Views
 -----
@@ -226,6 +226,12 @@ To time the netlist in plain OpenSTA as sign-off does:
 Timed that way, the hand-off netlist, SPEF and per-corner SDCs give sign-off's
 worst setup and hold slack at SS and FF in both modes to within 1 ps
 (``make check-handoff``).
+
+Inside the block, the worst hold slack at FF is 3.3 ps above the 10 ps
+uncertainty in both modes in release 1.1 (5.3 ps in release 1.0). A
+metal-only ECO adds no hold buffer, so that margin stands.
+A flat top-level run sees the block's clock tree behind your own clock
+source and wires, so check the block's internal hold paths there too.
 
 Power
 -----

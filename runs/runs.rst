@@ -91,6 +91,7 @@ ECO 20                    Release 1.0                        ECO              +5
 release 1.0, run 20       Release 1.0                        GDS, sign-off    +14.5 / 0       +5.3      0        0         14,978
 strap ECO, two rounds     Strap track ECO                    GDS, sign-off    +14.0 / 0       +3.1      0        13        14,978
 strap ECO, run 21         Strap track ECO                    GDS, sign-off    +14.0 / 0       +3.3      0        0         14,978
+release 1.1, run 22       Release 1.1                        GDS, sign-off    +14.0 / 0       +3.3      0        0         14,978
 ========================= ================================== ================ =============== ========= ======== ========= ==========
 
 Clock tree runs 2 to 4 stopped before or during timing repair, so their
@@ -147,4 +148,7 @@ track ECO rows run ``make eco-straps`` on run 20's final database. The
 first, of two rounds, failed sign-off's routing and DRC checks with 11
 router markers and 2 deck markers between rerouted and held nets. Run 21
 checks each round with every wire regular, took three rounds and gave
-SIGNOFF PASS on the ECO's configuration.
+SIGNOFF PASS on the ECO's configuration. Run 22 is one ``make signoff`` from a clean
+checkout at commit cc5a9ca, the release 1.1 run. It repeated run 20's
+final database and run 21's ECO byte for byte, and gave SIGNOFF PASS on
+both configurations.

@@ -10,8 +10,8 @@ routed database: ``make eco-straps`` in the flow variant ``straps``, then
 ``make handoff FLOW_VARIANT=straps`` and ``signoff run
 signoff/venc_straps.toml``. Release 1.0's database is run 20's, in a build
 folder copied from the release checkout, since the ECO commits change no
-input of the base flow. The ECO has not yet run inside one ``make
-signoff`` from a clean checkout.
+input of the base flow. Run 22 later ran the ECO inside one ``make
+signoff`` from a clean checkout and repeated run 21 (runs, Release 1.1).
 
 Release 1.0 measured
 --------------------
@@ -166,5 +166,3 @@ Not checked
   Between the right arm's strap ends (118.728 um) and the notch edge
   (118.8 um) it reads nothing, and the abstract leaves that 0.072 um open.
 - ``signoff run --early`` in CI runs on the base configuration only.
-- The ECO has not run inside one ``make signoff`` from a clean checkout,
-  which release 1.1 needs.

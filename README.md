@@ -12,44 +12,42 @@ and software-loaded prefix codes, and writes one packet per plane on a second
 
 ![venc, routed](runs/venc_layout.png)
 
-The routed design of run 21, the strap track ECO of release 1.1 (runs,
-Strap track ECO), drawn by `make flow-layout-picture FLOW_VARIANT=straps`:
-the nine SRAMs outlined and named, the notch at the upper right left for the
-ISP statistics block, the pixel pins on the west edge and the bitstream and
-AHB pins on the south edge, routing dimmed.
+The routed design of release 1.1 (run 22), drawn by `make
+flow-layout-picture FLOW_VARIANT=straps`: the nine SRAMs outlined and
+named, the notch at the upper right left for the ISP statistics block, the
+pixel pins on the west edge and the bitstream and AHB pins on the south
+edge, routing dimmed.
 
 ## Status
 
-**Release 1.0** is signed off and cut from commit a867529. Run 20 is one
-`make signoff FLOW_CORES=8` from a clean checkout of that commit. It gave
-**SIGNOFF PASS** from `signoff run signoff/venc.toml`, and every check of
-the project's own passed (runs, Release 1.0).
+**Release 1.1** is signed off and cut from commit cc5a9ca. It is release
+1.0 with the top's M7 strap tracks cleared by a metal-only ECO, since
+release 1.0 left signal wires of 64 nets in them. Each top strap takes
+1.2 um of M7 track width over the block strap of its net (specification,
+Floorplan). Run 22 is one `make signoff FLOW_CORES=8` from a clean
+checkout of the release commit. It rebuilt release 1.0's database, which
+gave **SIGNOFF PASS** from `signoff run signoff/venc.toml` again, then ran
+the strap track ECO on a copy of it (`make eco-straps`), which rerouted 71
+nets in three rounds, changed no cell, place or pin, and gave **SIGNOFF
+PASS** from `signoff run signoff/venc_straps.toml` (31 passed). That
+configuration's frozen table holds the ECO to release 1.0's database. Every
+check of the project's own passed on both databases, and the strap track
+check failed on release 1.0 as it must (runs, Release 1.1). The figures
+below are run 22's.
 
-**Release 1.1** clears the top's M7 strap tracks, which release 1.0 left
-with signal wires of 64 nets in them, by a metal-only ECO on release 1.0's
-routed database. Each top strap takes 1.2 um of M7 track width over the
-block strap of its net (specification, Floorplan). Run 21 ran the ECO
-(`make eco-straps`) on run 20's final database, in a build folder copied
-from the release checkout, since no input of the base flow has changed
-since. The ECO rerouted 71 nets in three rounds, changed no cell, place or
-pin, and gave **SIGNOFF PASS** from `signoff run signoff/venc_straps.toml`
-(31 passed, with the figures recorded by an earlier run compared), whose
-frozen table holds it to release 1.0's database. The project's own
-checks passed on it, the strap track check among them, which fails on
-release 1.0 as it must. The figures below are run 21's, made with the ECO
-of commit e3a61f7.
+**Release 1.0** is signed off and cut from commit a867529 (run 20, runs,
+Release 1.0). Run 22 repeated its final database byte for byte.
 
 Closed: every target of the specification on both releases, the outline
 goal on die area (61,387.6 um2 against at most 61,388), the strap tracks
 of the top's M7 grid, `scan_en` timing at the SE pins, the clock tree
 figures and the cell count by unit.
 
-Open: release 1.1 is not cut yet. It needs one `make signoff` from a clean
-checkout, which now builds release 1.0's database, the ECO and both
-sign-offs in one run, and that run has not been made. Nothing is in
-signoff/pending. The known limits of the hand-off views are listed in the
-integration notes (late clock-to-output only, and clock-to-output tables
-that read about 4 fF high).
+Open: nothing is in signoff/pending. The known limits of the hand-off
+views are listed in the integration notes (late clock-to-output only, and
+clock-to-output tables that read about 4 fF high). Hold at FF keeps 3.3 ps
+above the 10 ps uncertainty in release 1.1, against 5.3 ps in release 1.0,
+since the metal-only ECO adds no hold buffer.
 
 The requirements describe a block of about 50,000 cells as placed. This
 block places 107,794 cells. The specification's size section counts them
@@ -68,7 +66,7 @@ run 7 at 52%.
 
 Figures are sign-off's own unless the last column names another command.
 
-| target | specification | run 21 (strap track ECO on run 20, e3a61f7) | source |
+| target | specification | run 22 (release 1.1, cc5a9ca) | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | met, +14.0 ps (+14.5 ps in release 1.0) | sign-off |
 | hold, every corner and mode | 10 ps uncertainty | met, +3.3 ps at FF in both modes (+5.3 and +5.6 ps in release 1.0) | sign-off |
@@ -104,7 +102,7 @@ Sign-off found nothing to judge in these checks:
 | levels | both | the block is one flat level with no hardened block inside it |
 | faults | both | no planted fault is listed; each check of the project's own has a test that sees it fail on a bad input |
 
-The clock trees, from `make clock-tree FLOW_VARIANT=straps` on run 21,
+The clock trees, from `make clock-tree FLOW_VARIANT=straps` in run 22,
 with insertion delays taken midway between the early and late arrival:
 
 | clock | corner | registers min / mean / max | SRAMs min / mean / max | skew | buffers and inverters | clock gates | levels |
@@ -137,7 +135,7 @@ with numpy and pytest, and the ASAP7 kit as installed with the flow.
 | `make strap-tracks`, `make strap-tracks-base` | no block M7 signal shape and no abstract obstruction in a top strap's keep-out; the second runs it on release 1.0, where it must fail |
 | `make flow-strap-picture` | M7 over three strap pairs before and after the strap track ECO (runs/strap_tracks.png) |
 | `make handoff` | the views for chip integration from the final database under `build/flow/handoff/`: GDS, abstract LEF, outline DEF, netlist, SPEF, a Liberty view for each corner (each written in a session of its own), the constraints of both modes resolved for all corners and for each corner, and the platform script |
-| `make release-manifest` | sizes, checksums and GDS layers of the hand-off views, into runs/release_manifest.rst |
+| `make release-manifest` | sizes, checksums and GDS layers of the hand-off views, into runs/release_manifest.rst (`RELEASE_MANIFEST`, `RELEASE_TITLE` and `RELEASE_COMMIT` change the file, title and commit named) |
 | `make views` | copies the text views of the hand-off into `views/` (with `FLOW_VARIANT=straps`, into `views/straps/`), for a commit after a run that changed them |
 | `make check-handoff`, `make check-handoff-fault` | times the hand-off netlist, SPEF and constraints in plain OpenSTA against sign-off's figures, and the same with one constraint changed, where it must fail |
 | `make check-readback` | reads the hand-off views back in a top-level session with the top's M7 straps, on the block's grid and off it |
@@ -166,16 +164,29 @@ rebuilds every view from a clean checkout.
 
 ## Release 1.1
 
-Release 1.1 will be the hand-off of the strap track ECO's database, with
-the views of `make handoff FLOW_VARIANT=straps` under
+Release 1.1 is the hand-off of the strap track ECO's database at run 22's
+figures (runs, Release 1.1), with the views under
 `build/flow/handoff/straps/` and the text views committed in
-`views/straps/`, which `signoff run signoff/venc_straps.toml` compares
-under `[[rebuilt]]`. Its abstract obstructs M7 everywhere over the L except
-each strap's 1.2 um track width and the spacing beside it, where the supply
-pins stand. The committed copies come from run 21. The release itself waits
-for one `make signoff` from a clean checkout, followed by `make handoff
-FLOW_VARIANT=straps` and `make release-manifest FLOW_VARIANT=straps
-RELEASE_MANIFEST=runs/release_1_1_manifest.rst`.
+`views/straps/`. It contains the same views as release 1.0, listed below.
+Its abstract obstructs M7 everywhere over the L except each strap's 1.2 um
+track width and the spacing beside it, where the supply pins stand.
+
+The release commit is cc5a9ca. To rebuild the release, check out that
+commit into a fresh folder with an empty `build/` and run:
+
+```
+make signoff FLOW_CORES=8
+make release-manifest FLOW_VARIANT=straps RELEASE_MANIFEST=runs/release_1_1_manifest.rst
+```
+
+`make signoff` writes release 1.1's views with `make handoff
+FLOW_VARIANT=straps`, and `signoff run signoff/venc_straps.toml` compares
+the text views with the committed ones under `[[rebuilt]]`. Compare the
+manifest with the release 1.1 manifest (runs, Release 1.1 manifest). At
+the release commit the manifest is titled "Release manifest", because the
+title option came later (commit 71b87a5), and the rest is the same. The
+GDS and the SPEF carry the date of the build, so compare those two by
+content rather than by checksum.
 
 ## Release 1.0
 
