@@ -127,11 +127,12 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (943 ps) and ``fabric_clk`` (2.5 ns) are asynchronous. Both
-must run while their resets are asserted. Each reset must be held low for at
-least eight ``fabric_clk`` cycles (20 ns). ``core_rst_n`` may change at any
-time. ``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as
-the fabric's reset controller does for HRESETn, because the AHB front end
-leaves reset at the first edge after release.
+must run while their resets are asserted. Either clock may run slower than
+its rated period. Each reset must stay low for at least eight cycles of each
+clock (20 ns at the rated clocks). ``core_rst_n`` may change at any time.
+``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as the
+fabric's reset controller does for HRESETn, because the AHB front end leaves
+reset at the first edge after release.
 
 The clock trees give these insertion delays from the clock pin, with the
 driving cell of the constraints on the pin, taken midway between the early

@@ -59,9 +59,10 @@ Pixel stream
 
 ``pix_tready`` is high when the core is out of reset, ``CTRL.ENABLE`` is set,
 and either a plane is being received or a tile buffer pair is free and
-``CTRL.PAUSE`` is clear. The framing rules and the handling of malformed
-planes are in the specification. ``pix_tdata`` bits 16j+15:16j+12 and
-``pix_tuser[2:1]`` on beats other than the first are ignored.
+``CTRL.PAUSE`` is clear. ``pix_tready`` is low for one core cycle after the
+last beat of a plane or a drop. The framing rules and the handling of
+malformed planes are in the specification. ``pix_tdata`` bits 16j+15:16j+12
+and ``pix_tuser[2:1]`` on beats other than the first are ignored.
 
 Bitstream
 ~~~~~~~~~
@@ -83,7 +84,7 @@ An ERROR response takes two cycles, as AHB-Lite requires.
 A transfer returns ERROR when:
 
 * ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not zero;
-* the core is in reset, for any register but ``STATUS``, including an access
+* the core is in reset, for any address but ``STATUS``, including an access
   that was waiting for the core when the reset took effect;
 * it writes ``TABLE_DATA`` while the encoder is not idle.
 
@@ -110,8 +111,8 @@ offset  name            access function
 0x018   TAG             RW     bits 31:0 tag for the packet header (shadow)
 0x01C   TABLE_INDEX     RW     bits 5:0 prefix table entry
 0x020   TABLE_DATA      RW     bits 15:0 code, bits 20:16 length; the entry at TABLE_INDEX
-0x024   PLANE_COUNT     R      packets completed since the core reset
-0x028   DROP_COUNT      R      planes dropped since the core reset
+0x024   PLANE_COUNT     R      bits 31:0 packets completed since the core reset
+0x028   DROP_COUNT      R      bits 31:0 planes dropped since the core reset
 0x100   QSTEP           RW     bits 15:0 step S (shadow)
 0x104   QRECIP          RW     bits 16:0 reciprocal R (shadow)
 0x108   QDEADZONE       RW     bits 15:0 dead zone Z (shadow)
@@ -126,7 +127,9 @@ Reset values: every register is zero except ``ID``, ``QSTEP`` (1),
 ``QRECIP`` (65,536) and ``STATUS``, whose bits follow the state of the
 block. ``CTRL.COMMIT`` reads 1 while a commit is pending, and a commit is
 pending after the core reset. The prefix table has no reset value and must
-be loaded before the first plane.
+be loaded before the first plane. A core reset leaves the prefix table
+undefined, as at power-up, so it must be loaded again after every core
+reset.
 
 Register details
 ~~~~~~~~~~~~~~~~
@@ -138,16 +141,20 @@ Register details
 * ``IRQ_STATUS``: PLANE_DONE is set when the last beat of a packet is
   transferred, PLANE_DROPPED when a plane is dropped and TABLE_MISS when an
   empty table entry is used. ``irq`` is high while any bit of
-  ``IRQ_STATUS & IRQ_ENABLE`` is set, a few ``fabric_clk`` cycles after the
-  event.
-* ``STATUS`` bits 0 and 1 come through synchronizers and lag the core by a
-  few ``fabric_clk`` cycles. ``CORE_IN_RESET`` is high from a few cycles after
-  the core reset takes effect until a few cycles after it ends.
-  ``CORE_RESET_SEEN`` is set when ``CORE_IN_RESET`` rises and is cleared only
-  by writing 1 to it or by the fabric reset.
+  ``IRQ_STATUS & IRQ_ENABLE`` is set.
+* ``irq`` and ``STATUS`` bits 0 and 1 come through synchronizers and follow
+  the core within two ``core_clk`` and two ``fabric_clk`` cycles.
+  ``CORE_IN_RESET`` follows ``core_rst_n`` at the second ``fabric_clk`` edge
+  after it falls or rises. ``CORE_RESET_SEEN`` is set when ``CORE_IN_RESET``
+  rises and is cleared only by writing 1 to it or by the fabric reset. After
+  power-up with both resets asserted together, ``CORE_RESET_SEEN`` reads 0.
+* ``PLANE_COUNT`` and ``DROP_COUNT`` count in 32 bits and wrap modulo 2^32.
 
 Requests that meet
 ------------------
+
+A register write takes effect in one core cycle, after its data phase begins
+and at least two ``fabric_clk`` cycles before its transfer completes.
 
 ============================================= ================================================================
 requests                                      outcome
@@ -161,16 +168,19 @@ after a plane's first beat                    beat. A commit written in the cycl
 two commits before a first beat               One commit; the plane takes the shadow as it is one core cycle
                                               after its first beat.
 ``TABLE_DATA`` write while not idle           ERROR, nothing changes, ``TABLE_INDEX`` does not increment.
-``TABLE_DATA`` write and a first beat in the  The encoder was idle when the write was decided, so the write
-same core cycle                               completes and the plane is coded with the new entry.
-``IRQ_STATUS`` write 1 and a new event on     The event wins: the bit stays set.
-that bit in the same cycle
-``CTRL.ENABLE`` cleared inside a plane        Input stops at once and the plane resumes when it is set again.
+``TABLE_DATA`` write up to two core cycles    The write completes and the plane is coded with the new entry,
+after a plane's first beat                    because the idle state that decides the write is registered
+                                              twice. This holds for a write in the first beat's cycle too.
+``IRQ_STATUS`` write 1 in the core cycle      Each ``IRQ_STATUS`` bit is set in the core cycle after its event
+after an event on that bit                    (for PLANE_DONE, the last beat's transfer), and a clear in that
+                                              cycle leaves it set.
+``CTRL.ENABLE`` cleared inside a plane        No beat is accepted after the write has completed, and the plane
+                                              resumes when ``CTRL.ENABLE`` is set again.
 AHB access in the first cycle after the       Accepted; wait states until the register path has left reset,
 fabric reset ends                             then completed as usual.
-AHB access in the first cycle after the       ERROR while ``STATUS.CORE_IN_RESET`` is still high (up to about
-core reset ends                               four ``fabric_clk`` cycles), then normal. ``STATUS`` reads are
-                                              always served.
+AHB access in the first cycle after the       ERROR while ``STATUS.CORE_IN_RESET`` is still high (up to the
+core reset ends                               second ``fabric_clk`` edge after ``core_rst_n`` rises), then
+                                              normal. ``STATUS`` reads are always served.
 core reset with an AHB access waiting         The access ends with ERROR.
 fabric reset with an access waiting           The access is abandoned; the core completes or drops it, and no
                                               later access sees its result.

@@ -250,7 +250,9 @@ free pair; once it has fully arrived its down pass builds L3 to L0, and the
 up pass then codes L0 to L4 at one quad a cycle. The down pass of the next
 plane runs during the L4 phase of the current one. In steady state, with
 both streams free of gaps, a plane takes about 1,450 core cycles against the
-target of 2,048 (the figure ``bench_tile_cycles``). With ``LANES = 2`` the
+target of 2,048 (the figure ``bench_tile_cycles``). A plane whose packet is
+longer than about 1,400 beats takes about one core cycle a beat, because the
+output carries one beat a cycle. With ``LANES = 2`` the
 quantizer and dequantizer take two cycles a quad, and a plane takes about
 2,800 cycles, which misses the target. The block is therefore built with
 ``LANES = 4``, and two lanes remain a parameter value that is tested but not
@@ -287,8 +289,9 @@ Resets
 
 The block has two resets, ``core_rst_n`` for the core domain and
 ``fabric_rst_n`` for the AHB side, both active low. Each clock must run
-while its reset is asserted, and each reset must stay low for at least eight
-``fabric_clk`` cycles (20 ns).
+while its reset is asserted. Either clock may run slower than its rated
+period. Each reset must stay low for at least eight cycles of each clock
+(20 ns at the rated clocks).
 
 ``core_rst_n`` may be asserted and released at any time. It is synchronized
 on both edges in each domain that it reaches, so the core logic enters reset
@@ -311,7 +314,9 @@ A reset of one domain alone leaves the other domain running:
   that has ``pix_tuser[0]`` high. A packet that the reset cut short never gets
   its last beat; the first packet after the reset has the restart flag in its
   header and ``bs_tuser`` on its first beat, so the writer can discard the
-  fragment. All core registers return to their reset values.
+  fragment. All core registers return to their reset values. A core reset
+  leaves the prefix table undefined, as at power-up, so it must be loaded
+  again after every core reset.
 * While the core is in reset, every AHB access except to ``STATUS`` returns
   ERROR, and an access that was waiting for the core ends with ERROR.
   ``STATUS.CORE_RESET_SEEN`` is set and stays set until software clears it.
@@ -330,13 +335,14 @@ cases are:
   beat starts the next plane;
 * ``pix_tlast`` on a beat other than the 1,024th, or a 1,024th beat without
   it: the plane is dropped;
-* a first beat without ``pix_tuser[0]``: it and the following beats are
+* a beat without ``pix_tuser[0]`` where a plane should start: it drops one
+  plane, which takes no settings copy, and it and the following beats are
   discarded.
 
 One drop is counted for each plane that is dropped, however many beats are
-discarded after it. Beats discarded while no plane is open add no drop. A beat
-inside a plane that has both markers counts two drops, the open plane and the
-one-beat plane that it starts.
+discarded after it. Beats discarded after a drop or after a core reset add
+no drop. A beat inside a plane that has both markers counts two drops, the
+open plane and the one-beat plane that it starts.
 
 Mode changes
 ------------
@@ -344,8 +350,9 @@ Mode changes
 ``CTRL.ENABLE`` stops input at once, also inside a plane, and the plane
 continues when input is enabled again. ``CTRL.PAUSE`` stops input at the
 next plane boundary; planes already received are still encoded and sent.
-``STATUS.IDLE`` is high when no plane is being received, held, encoded or
-sent.
+A beat with ``pix_tuser[0]`` inside a plane starts the next plane even while
+``CTRL.PAUSE`` is set, and that plane is received in full. ``STATUS.IDLE`` is
+high when no plane is being received, held, encoded or sent.
 
 Scan test uses ``scan_en`` and ``test_mode``. With ``test_mode`` high, the
 reset synchronizers are bypassed and the resets come straight from the pins.
