@@ -59,8 +59,10 @@ Pixel stream
 
 ``pix_tready`` is high when the core is out of reset, ``CTRL.ENABLE`` is set,
 and either a plane is being received or a tile buffer pair is free and
-``CTRL.PAUSE`` is clear. ``pix_tready`` is low for one core cycle after the
-last beat of a plane or a drop. The framing rules and the handling of
+``CTRL.PAUSE`` is clear. ``pix_tready`` is low for one core cycle after a
+beat that ends a plane, complete or dropped, when no plane is being received
+after it. A beat without ``pix_tuser[0]`` where a plane should start does not
+lower it. The framing rules and the handling of
 malformed planes are in the specification. ``pix_tdata`` bits 16j+15:16j+12
 and ``pix_tuser[2:1]`` on beats other than the first are ignored.
 
